@@ -18,6 +18,9 @@ export SYNTH_BLACKBOXES = swl_part
 # Synthesis needs no partition view. Every later stage reads the abstract
 # that flow/part writes, slow and fast Liberty in their own corners.
 PART_VIEWS ?= build/part/views
+# The layout stages time the partitions on copies of the views whose input
+# limit is tighter (top.mk says why); synthesis reads the views themselves.
+TOP_FLOW_VIEWS ?= $(PART_VIEWS)
 TOP_VIEWS  ?= 1
 
 # The table SRAM Liberty lets the partition RTL elaborate around the box.
@@ -29,8 +32,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS)
 ifeq ($(TOP_VIEWS),1)
 export ADDITIONAL_LEFS += $(PART_VIEWS)/swl_part.lef
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(PART_VIEWS)/swl_part_slow.lib
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(PART_VIEWS)/swl_part_fast.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_FLOW_VIEWS)/swl_part_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_FLOW_VIEWS)/swl_part_fast.lib
 export ADDITIONAL_LIBS += $(PART_VIEWS)/swl_part_slow.lib
 endif
 

@@ -39,6 +39,67 @@ proc mode_summary {label} {
 mode_summary before
 
 # ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+# The resizer buffers a hold miss at the driver and keeps the setup of every
+# load of that net. Where one load misses hold and another has no setup to
+# spare, it gives up (RSZ-0064): in run R19 core_rst_n fed the reset
+# capture register, whose leaf is 50 ps after the reference register, and
+# the axi_clk state machine with 2.7 ps of setup, and hold stayed at -70 ps.
+# Each endpoint that repair leaves gets a chain of buffers at its own pin,
+# which delays no other load. The chain is as long as the fast corner needs
+# at the smallest delay of one buffer there, and is cut short, with a
+# warning, where the slow corner's setup would not keep the margin.
+set ::hold_chain_cell   BUFx2_ASAP7_75t_R
+set ::hold_chain_fast   10.0 ;# ps, least delay of one chain buffer at FF (R19: 12.1 to 13.8)
+set ::hold_chain_slow   30.0 ;# ps, delay of one chain buffer at SS (R19: 28.3 to 31.2; 29.1 to 29.7 in a chain)
+set ::hold_chain_count  0
+
+proc path_slack {pin delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc hold_chains {margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $endpoints $name]} continue
+    dict set endpoints $name $pin
+  }
+  foreach name [dict keys $endpoints] {
+    set pin [dict get $endpoints $name]
+    set hold [path_slack $pin min]
+    set setup [path_slack $pin max]
+    set need [expr {int(ceil(($margin - $hold) / $::hold_chain_fast))}]
+    set room [expr {$setup eq "" ? $need : int(floor(($setup - $margin) / $::hold_chain_slow))}]
+    set count [expr {min($need, $room)}]
+    if {$count < $need} {
+      utl::warn FLW 987 "modes: $name misses hold by [format %.1f $hold] ps and has [format %.1f $setup] ps of setup: $count of $need chain buffers"
+    }
+    if {$count <= 0} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    set block [ord::get_db_block]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set i 0} {$i < $count} {incr i} {
+      set index [incr ::hold_chain_count]
+      insert_buffer -buffer_cell $::hold_chain_cell -load_pins [list $pin] \
+        -location $location \
+        -buffer_name hold_chain_$::env(MODE_NAME)_$index \
+        -net_name hold_chain_$::env(MODE_NAME)_net_$index
+    }
+    utl::info FLW 986 "modes: $name hold [format %.1f $hold] ps, setup [format %.1f $setup] ps: $count chain buffers"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 if {$::env(MODE_REPAIR)} {
@@ -66,6 +127,7 @@ if {$::env(MODE_REPAIR)} {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN) -verbose
+  hold_chains $::env(MODE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

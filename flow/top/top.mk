@@ -10,8 +10,20 @@ TOP_REPORTS := $(TOP)/reports
 TOP_STAMPS  := $(TOP)/stamps
 PART_VIEWS  ?= $(BUILD)/part/views
 
+# The layout stages read copies of the slow and fast views in which every
+# data input of the partition (each pin that the view limits) is held to
+# TOP_PIN_SLEW ps, not the view's 100 ps. In run R19 the repair after
+# global routing left u_part1/cfg_addr[0] at 78.9 ps on its global-route
+# parasitics, and sign-off read 111.3 ps on the extracted wires: 70 ps,
+# less the 10% slew margin, aims at 63 ps, which leaves that ratio of 1.41
+# under the view's limit. Sign-off, flat timing and the clock report read
+# the views themselves.
+TOP_FLOW_VIEWS := $(TOP)/objects/flow_views
+TOP_PIN_SLEW   := 70.0
+
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top) \
-           TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS)
+           TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS) \
+           TOP_FLOW_VIEWS=$(TOP_FLOW_VIEWS)
 
 # top_run SCRIPT LOG SETTINGS: an own OpenROAD script in the flow's setup
 top_run = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run \
@@ -68,6 +80,13 @@ $(TOP_STAMPS)/floorplan.stamp: FORCE $(TOP_RESULTS)/1_2_yosys.v | $(PART_VIEW_TA
 	  $(TOP_VIEW_FILES)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.stamp
+	mkdir -p $(TOP_FLOW_VIEWS)
+	for corner in slow fast; do \
+	  sed -E 's/max_transition : [0-9.]+;/max_transition : $(TOP_PIN_SLEW);/' \
+	    $(PART_VIEWS)/swl_part_$$corner.lib > $(TOP_FLOW_VIEWS)/swl_part_$$corner.lib; \
+	  test "$$(grep -c 'max_transition : $(TOP_PIN_SLEW);' $(TOP_FLOW_VIEWS)/swl_part_$$corner.lib)" \
+	     = "$$(grep -c 'max_transition :' $(PART_VIEWS)/swl_part_$$corner.lib)" || exit 1; \
+	done
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
 	  do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
