@@ -82,9 +82,14 @@ clock-report: $(CHECK_LIBS_SLOW) $(CHECK_LIBS_FAST)
 # Flat timing
 # ----------------------------------------------------------------------------
 # Netlists and parasitics are those that sign-off wrote for each level, and
-# each mode and corner has a session of its own. The modes and their SDC
-# files are read from the top's sign-off configuration, so that every mode
-# that sign-off judges is judged flat at both corners.
+# each mode and corner has a session of its own. The modes are read from
+# the top's sign-off configuration, so that every mode that sign-off judges
+# is judged flat at both corners. Each session reads the constraints as the
+# top's sign-off resolved them for that mode and corner (its effective SDC):
+# the port budgets then count from the same reference register. Read from
+# the mode's own SDC, they counted from the mean over every register of the
+# flat design, partitions included, and request inputs missed setup by
+# 10 ps in flat timing of R18 and R19 that sign-off passed.
 FLAT_CONFIG  ?= signoff/swl_top.toml
 FLAT_CORNERS := SS FF
 FLAT_COPIES  := u_part0 u_part1 u_part2 u_part3
@@ -100,7 +105,8 @@ $(CHECKS)/boundary_%.spef: $(SIGNOFF_TOP)/parasitics/%.spef $(SIGNOFF_PART)/para
 
 # flat_run KIT_CORNER: one session for the shell's $mode and $sdc
 flat_run = echo "flat timing: $$mode at $(1)"; \
-           FLAT_MODE=$$mode FLAT_CORNER=$(1) FLAT_SDC="$$sdc" \
+           FLAT_MODE=$$mode FLAT_CORNER=$(1) \
+           FLAT_SDC=$(SIGNOFF_TOP)/timing/$$mode/$(1)/effective.sdc \
            FLAT_LIBS="$(call check_libs,$(1))" \
            FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
            FLAT_PART_NETLIST=$(SIGNOFF_PART)/layout/final.v \

@@ -74,17 +74,23 @@ puts "flat_timing: parasitics read"
 # ----------------------------------------------------------------------------
 # Constraints of the mode
 # ----------------------------------------------------------------------------
-# Each port budget counts from the register nearest the mean clock arrival,
-# which the constraints choose from the arrivals as they stand when they are
-# read. Every parasitic, the joined boundary nets too, is therefore read
-# ahead of them, as sign-off does. Read ahead of the parasitics, the func
-# constraints chose other registers on R12 and R13 at SS, and 36 input paths
-# lost 553 ps of TNS.
+# The constraints are those that the top's sign-off wrote for this mode and
+# corner, in which every port budget names the reference register that
+# sign-off chose. Every parasitic, the joined boundary nets too, is read
+# ahead of them, as sign-off does.
+# Sign-off writes them in ns, fF and kohm.
 set ::clock_tree_built 1
+set_cmd_units -time ns -capacitance fF -resistance kohm
 foreach file $sdc {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  set period [$clock period]
+  if {$period < 1e-11 || $period > 1e-7} {
+    fail "clock [get_name $clock] has a period of $period s: $sdc is not in ns"
+  }
+}
 
 # The constraints set port loads after the parasitics are read, and OpenSTA
 # times such a load wrongly until the SPEF is read again, so the top's

@@ -90,11 +90,14 @@ puts "view_arcs: $design linked and annotated from $spef"
 # ----------------------------------------------------------------------------
 # Constraints as the timing model sees them
 # ----------------------------------------------------------------------------
-# write_timing_model sets aside the port delays, port loads and derates, and
-# its margins leave out the clock uncertainty. Those commands are skipped
-# while the view's constraints are read, and so is any driving cell, so a
-# view that folded one in differs from this session.
-set skipped {set_input_delay set_output_delay set_load set_timing_derate
+# write_timing_model sets aside the port delays and port loads, and its
+# margins leave out the clock uncertainty. Those commands are skipped while
+# the view's constraints are read, and so is any driving cell, so a view
+# that folded one in differs from this session. The derates are kept for
+# the input checks, which the view writer times again with them, and are
+# taken off before the clock-to-output and insertion delays, which the
+# model gives without them.
+set skipped {set_input_delay set_output_delay set_load
              set_clock_uncertainty set_driving_cell}
 foreach command $skipped {
   rename $command skipped_$command
@@ -136,6 +139,23 @@ foreach name [lsort [lmap port [get_ports *] {get_full_name $port}]] {
 # An input's setup is its late data delay less the early clock delay at the
 # register plus the library setup time, the worst over its registers. Hold
 # is the late clock delay less the early data delay plus the hold time.
+# As in the view, setup is taken with the data inputs at the constraints'
+# transition limit and hold at an ideal edge, with the derates and without
+# pessimism removal, since the model has no launch clock.
+write_sdc -no_timestamp $out.sdc
+set handle [open $out.sdc]
+set constraints [read $handle]
+close $handle
+file delete $out.sdc
+if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} $constraints -> limit]} {
+  fail "$sdc sets no transition limit on the design"
+}
+if {![regexp -line {^set_timing_derate\s} $constraints]} {
+  fail "$sdc sets no derates"
+}
+set_input_transition -max $limit [all_inputs -no_clocks]
+set_input_transition -min 0 [all_inputs -no_clocks]
+sta::set_crpr_enabled 0
 set first [lindex $clocks 0]
 set inputs [lmap port [all_inputs] {get_full_name $port}]
 foreach name $clock_ports {
@@ -178,6 +198,8 @@ foreach name [lsort $inputs] {
   }
 }
 puts "view_arcs: $checks setup and hold values from [llength $inputs] inputs"
+sta::set_crpr_enabled 1
+unset_timing_derate
 
 # ----------------------------------------------------------------------------
 # Clock to output at each load

@@ -67,6 +67,10 @@ expect flat_boundary_net "1 partly annotated in func at SS" \
   flat_timing $CASES/flat_boundary_net/func.sdc "$SCRATCH/no_valid_2.spef" \
   "$SCRATCH/boundary_no_valid_2.spef"
 
+# Constraints in ps where flat timing reads sign-off's, which are in ns
+expect flat_sdc_in_ps "is not in ns" \
+  flat_timing $CASES/flat_sdc_in_ps/func.sdc $FLAT/swl_top.spef "$SCRATCH/boundary.spef"
+
 # A partition port net that the stitched SPEF cannot join
 sed 's/^\*P rsp_valid O$/*P rsp_data O/' $FLAT/swl_part.spef > "$SCRATCH/no_rsp_valid.spef"
 expect flat_stitch_port "no net on port rsp_valid" \
@@ -168,6 +172,14 @@ view_arcs() {
 }
 
 expect view_driving_cell "setup lkp_valid rise to core_clk rise: view" view_arcs
+
+# View constraints without the transition limit that the input arcs need
+grep -v '^set_max_transition' $VIEW/swl_block.sdc > "$SCRATCH/no_limit.sdc"
+expect view_no_limit "sets no transition limit on the design" \
+  env ARC_DESIGN=swl_block ARC_NETLIST=$VIEW/swl_block.v ARC_SPEF=$VIEW/swl_block.spef \
+    ARC_SDC="$SCRATCH/no_limit.sdc" ARC_LIBS="$VIEW_LIBS" ARC_LOADS="1.44 5.76" \
+    ARC_OUT="$SCRATCH/no_limit_flat.txt" \
+    sta -no_init -no_splash -exit scripts/view_arcs.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off files: a GDS other than the one that sign-off read

@@ -1,7 +1,8 @@
 # ============================================================================
 # func.sdc : a core_clk period that the chains meet
 # ============================================================================
+# In ns, as sign-off writes the constraints that flat timing reads.
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-set_input_delay  -clock core_clk 100 [get_ports req_valid]
+create_clock -name core_clk -period 1 [get_ports core_clk]
+set_input_delay  -clock core_clk 0.1 [get_ports req_valid]
 set_output_delay -clock core_clk 0 [get_ports res_valid]
