@@ -1307,13 +1307,16 @@ sections 2.3.1 and 2.3.3 allows. Mutants 17 and 29 (gap requests of
 lower slots) are caught in run displace, which now blocks a walk in each
 of slots 0 to 5.
 
-Six of the seven survivors were applied by hand to a copy of the RTL,
+Each of the seven survivors was applied by hand to a copy of the RTL,
 one patch each in ``tests/cases/mutants``, and each was answered by a
 test or a proof where one could be found. ``make mutant-tests`` runs
 every new test on the design and on its mutant, and
 ``make mutant-tests-bad`` sees that check fail on mutant 101, which no
-run can see. ``make mutant-proofs`` runs the proofs, and
-``make mutant-proof-bad`` sees each proof refuse a bad case. A proof is
+run can see. ``make mutant-survivors`` makes every run on mutants 15,
+22 and 24 and fails if one of them is caught, and
+``make mutant-survivors-bad`` sees it fail on mutant 102.
+``make mutant-proofs`` runs the proofs, and ``make mutant-proof-bad``
+sees each proof refuse a bad case. A proof is
 made by Yosys and ABC's dprove on a miter of one unit, from a start of
 all zeros and under any inputs, and an undecided result counts as a
 failure. A unit that is unchanged at its own ports leaves the
@@ -1382,30 +1385,23 @@ the following table.
      - Applied to each entry alone, run age fails with an identity lost
        in every partition
    * - 24
-     - Bank-1 reads of every way counted in the gap count of bank 1 of
-       way 2, for one port that the draw does not name
-     - None. It adds counts only while a bank-1 read of another way
-       waits through 63 searches of bank 1 of way 2 in which that macro
-       is not granted, and the bubble then comes earlier than the
-       design's or where the design has none. The interface
-       specification allows a bubble for table work that has waited 64
-       cycles and gives no way to tell from the pins which access
-       waited. Not proved either way.
-     - Survives. Applied for every port at once, it passes every run
+     - Read requests of port 9 (hazard slot 5) for bank 1 of any way
+       counted in the gap count of bank 1 of way 2
+     - None. Its gap bubbles come earlier than the design's, which the
+       interface specification allows (tables below)
+     - Survives. Passes every run (``make mutant-survivors``)
    * - 15
-     - The wrap-around term of the pick that moves a way's priority
-       pointer inverted
-     - None. The pointer then lands on the OR of several waiting ports
-       or on port 0, so waiting ports are served in another order. The
-       order of table work is free within the bounded waits, and no run
-       sees a wait beyond them.
-     - Survives. Its arbiter differs from the design's at the ports
-       (counterexample in frame 13, ``make mutant-proof-bad``)
+     - The wrap-around term of port 8 (hazard slot 4) inverted in the
+       pick that moves the priority pointer of way 1
+     - None. Waiting ports of way 1 are served in another order, which
+       the interface specification leaves free (tables below)
+     - Survives. Passes every run. Its arbiter differs from the design's
+       at the ports (``make mutant-proof-bad``)
    * - 22
-     - One constant bit of the same pick inverted, for one port that
-       the draw does not name
+     - The wrap-around term of port 5 (hazard slot 1) never true in the
+       pick that moves the priority pointer of way 2
      - None, for the reason given for mutant 15
-     - Survives, not applied by hand
+     - Survives. Passes every run
 
 With these tests the partition's mutant check (``signoff run
 signoff/swl_part.toml --only lock,design,bench,coverage,mutants``, on
@@ -1427,7 +1423,150 @@ the proofs above that answer them. Mutants 15, 22 and 24 remain. The
 check took 486 s for the mutants and about 205 s each for the bench and
 coverage. A first run of the same check, before the rounds of the age
 test were added, still let mutant 106 survive, because the burst's word
-then always took the same queue entry.
+then always took the same queue entry. The partition's check in run
+R18's sign-off (commit fbbaad6) gave the same table, and so did the same
+check on the patches and survivor targets below, which leave the bench
+as it was (bench and coverage passed, 99.1% of lines and 97.1% of
+branches, 478 s for the mutants).
+
+The draw names the port and the way of mutants 15, 22 and 24 only
+through the wires of its netlist, which were traced back to the RTL.
+Mutant 15 sits in the pointer pick of way 1 at port 8, mutant 22 in that
+of way 2 at port 5, and mutant 24 adds the reads of port 9 to the gap
+count of bank 1 of way 2. The patches apply each change there alone. To
+find what each changes at the partition's pins, the bench was built on
+the draw's netlist of run R18's sign-off, with a copy of the bench that
+prints the outputs of the four partitions in every cycle, and each run
+was made with the mutant and without it (seed 1, random initial state).
+The first differences are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Mutant
+     - Run
+     - Change at the partition's pins
+   * - 15
+     - workload
+     - From edge 6609 the drops of ``u_part3`` (evt_overflow) come in
+       other cycles, and from edge 6726 inserts are refused in other
+       cycles. The peak window has 49 refusals against 47
+   * - 15
+     - age
+     - The first sweep at the peak load takes 10,548 cycles against
+       10,704 and removes 224, 242 and 229 entries in partitions 1 to 3
+       against 239, 239 and 231
+   * - 22
+     - displace
+     - Eight gap requests of ``u_part3`` under one identity sent every
+       cycle come two cycles earlier (the first at edge 9651 against
+       9653), with the same number of pulses in the run
+   * - 22
+     - workload, age
+     - 44 refusals in the peak window. The first sweep at the peak load
+       takes 10,656 cycles and removes 248, 249 and 242 entries
+   * - 24
+     - displace, delete, age, workload
+     - None
+   * - 24
+     - directed
+     - Two walks, in hazard slots 5 and 6 of ``u_part3``, wait in bank
+       1 of way 0 under one identity sent every cycle, whose searches
+       read bank 1 of ways 0 and 2. gap_request rises at edges 1345,
+       1363, 1379 and 1453 against 1345, 1419, 1493 and 1567. The
+       bubbles that answer them, a cycle without rsp_valid 12 cycles
+       after each pulse, move with them, and table_busy falls at edge
+       1465 against 1579. No other output changes
+
+The directed run took its walks from a plan made like
+``tests/cases/chains_block_w1_b0.hex``, with the blocked bank moved to
+bank 1 of way 0, and ran on the same probing copy of the bench. The
+patched RTL gave the same gap requests. Neither the plan nor the
+probing copy is kept, because the bench itself cannot see inside the
+top.
+
+The three mutants act in these ways.
+
+* Mutant 15 changes where the pointer of way 1 goes when it wraps while
+  slot 4 waits in that way. With slot 4 the lowest waiting port, the
+  pointer goes to port 0 and reaches slot 4 a cycle later. With a lower
+  port l also waiting, it goes to port l with bit 3 set. That is slot 4
+  for the delete engine, slots 5 to 7 for ports 1 to 3, and no port at all for
+  slots 0 to 3. A pointer on a port that does not wait is picked again
+  in the next cycle, and each time it wraps while both ports wait it
+  lands on the same value, so neither becomes the pointed port and the
+  urgent rule of section 2.3.2 does not stop walk steps for them. They
+  are still served in pick order whenever the read port of the way is
+  free.
+* Mutant 22 sends the pointer of way 2 to port 0 where it should wrap to
+  slot 1. Slot 1 becomes the pointed port one cycle later, or after the
+  delete engine if that waits in the same way.
+* Mutant 24 lets the count of bank 1 of way 2 run while slot 5 waits to
+  read bank 1 of way 0 or way 1 and a search takes bank 1 of way 2. The
+  count is cleared only by a table-work grant in that macro or by a
+  cycle with nothing to count. When a bubble goes to another access of
+  slot 5's macro, the design counts 64 cycles again from that grant,
+  while the mutant's count stays full and the next pulse follows the
+  hold-off of 16 cycles. In every case that was found, slot 5 waits that
+  long only behind searches of its own macro, or behind its own pending
+  write that such searches hold off.
+
+The rules of the interface specification that a change in the order of
+table work or in the timing of gap bubbles could break are given in the
+following table, by their sections of the Ishim-SWL interface
+specification, with the reason that each still holds on the three
+mutants. Figures with a mutant come from the runs of the tables above,
+and the waits from the patched RTL in run age, with a probing copy of
+the bench that counts, for every way, the cycles in which a port asks
+for it without a break. The patched RTL of mutant 15 differs from the
+draw's netlist only where the pointer names no port, whose out-of-range
+read the netlist takes as unknown, and its first sweep at the peak load
+took 10,596 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Rule
+     - Why it holds
+   * - Latency, PART_LATENCY and LATENCY (sections 3.2 and 4.3)
+     - Searches read the macros first, and no mutant touches the search,
+       compare or response path
+   * - One request a cycle, bubbles only for deletes and table work
+       (section 4.3)
+     - Mutants 15 and 22 leave the gap counts as they are. In every
+       case that was found, mutant 24 raises gap_request only for an
+       access that has waited at least 64 cycles for its macro, counted
+       from the start of its wait, and at most once every 16 cycles,
+       which section 6.5 allows. That section does not start the 64
+       cycles again when another access of the same macro is served. Run workload gives 1.0000 requests a cycle and
+       no gap request in the peak window with each mutant
+   * - Bounded wait behind lookups (section 6.5)
+     - The gap counts of mutants 15 and 22 are the design's, and
+       mutant 24 only adds counts, so every access that lookups hold off
+       still gets a bubble after 64 cycles
+   * - Order of table work
+     - Free. Section 6.5 bounds the wait and sets no order. At the peak
+       load (run age) the longest continuous request of one port for way
+       1 is 36 cycles with mutant 15 against 31, and the pointer of way 1
+       rests off every waiting port for up to 24 cycles against 7
+   * - Refusals (section 4.1)
+     - No limit. 49 and 44 against 47 in the peak window, within the
+       spread of the earlier workload runs (50 and 54)
+   * - Outcomes on one key (sections 6.2 to 6.4)
+     - The claims, the hazard buffer and the result-stage bypass are the
+       design's. Every run's scoreboard, which accepts only the
+       alternatives of the interface specification, passes on all three
+       mutants (``make mutant-survivors``)
+
+Mutants 15, 22 and 24 therefore stay listed as survivors. One question
+is open. While the pointer of way 1 rests off its waiting ports under
+mutant 15, the urgent rule no longer protects them from a stream of walk
+steps into way 1, and the interface specification (section 6.5)
+promises a bounded wait under any traffic. A slot steps into one way at most once in three steps, so such
+a stream needs most of the other seven slots walking in step. No run
+showed it, and it is not proved either way.
 
 9.2 Table pipeline model
 ------------------------

@@ -8,8 +8,8 @@ PART_PLACE_ODB := $(BUILD)/part/results/3_place.odb
 
 .PHONY: scan-shift-sim scan-shift-sim-part scan-shift-sim-top \
         scan-shift-sim-placed scan-shift-sim-bad latency-check latency-check-bad \
-        bench-runs mutant-tests mutant-tests-bad mutant-proofs mutant-proof-12-direct \
-        mutant-proof-bad
+        bench-runs mutant-tests mutant-tests-bad mutant-survivors mutant-survivors-bad \
+        mutant-proofs mutant-proof-12-direct mutant-proof-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlists
@@ -90,6 +90,25 @@ mutant-tests-bad:
 	if tb/scripts/mutant_bench.sh --threads $(SIM_THREADS) --patch $(MUTANT_CASES)/101.patch \
 	  --out $(MUTANT_DIR)/101 age > $(MUTANT_DIR)/101.log; then exit 1; fi
 	grep -q "^MUTANT BENCH FAIL: 101.patch passes age" $(MUTANT_DIR)/101.log
+
+# Mutants 15, 22 and 24 change only the order of table work and the timing
+# of gap bubbles, which the interface leaves free, so every run must pass
+# on each of them
+SURVIVORS ?= 15 22 24
+
+mutant-survivors:
+	@mkdir -p $(MUTANT_DIR)
+	for mutant in $(SURVIVORS); do \
+	  if tb/scripts/mutant_bench.sh --threads $(SIM_THREADS) --patch $(MUTANT_CASES)/$$mutant.patch \
+	    --out $(MUTANT_DIR)/$$mutant > $(MUTANT_DIR)/$$mutant.log; then exit 1; fi; \
+	  grep -q "^MUTANT BENCH FAIL: $$mutant.patch passes " $(MUTANT_DIR)/$$mutant.log || exit 1; \
+	done
+
+# Mutant 102 is caught, so the survivor check must fail on it
+mutant-survivors-bad:
+	@mkdir -p $(MUTANT_DIR)
+	if $(MAKE) --no-print-directory mutant-survivors SURVIVORS=102 > $(MUTANT_DIR)/survivors_bad.log 2>&1; then exit 1; fi
+	grep -q "^MUTANT CAUGHT: 102.patch" $(MUTANT_DIR)/102.log
 
 # Mutant 101 is proved equal to the design at the arbiter's ports. Mutant
 # 12 moves a load of written_q to the falling edge of a cycle in which its

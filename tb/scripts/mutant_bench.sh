@@ -3,8 +3,9 @@
 # mutant_bench.sh : bench runs against a mutant applied by hand
 # ============================================================================
 
-# Usage: tb/scripts/mutant_bench.sh --patch FILE --out DIR [--threads N] TEST ...
-# The patch is applied to a copy of rtl/ and the named runs are made on it.
+# Usage: tb/scripts/mutant_bench.sh --patch FILE --out DIR [--threads N] [TEST ...]
+# The patch is applied to a copy of rtl/ and the named runs, or with no
+# TEST every run of design.json, are made on it.
 # The script passes when one of them fails, which is the mutant caught, and
 # fails when all of them pass or the patch does not apply.
 
@@ -25,10 +26,11 @@ while [[ $# -gt 0 ]]; do
     *)         tests+=("$1"); shift ;;
   esac
 done
-if [[ -z "$patch_file" || -z "$out_dir" || ${#tests[@]} -eq 0 ]]; then
-  echo "mutant_bench: --patch, --out and a run are required" >&2
+if [[ -z "$patch_file" || -z "$out_dir" ]]; then
+  echo "mutant_bench: --patch and --out are required" >&2
   exit 2
 fi
+runs="${tests[*]:-every run}"
 [[ -f "$patch_file" ]] || { echo "MUTANT BENCH FAIL: $patch_file is missing"; exit 1; }
 
 rm -rf "$out_dir"
@@ -39,9 +41,9 @@ if ! patch -d "$out_dir" -p1 --quiet --no-backup-if-mismatch < "$patch_file"; th
   exit 1
 fi
 
-if tb/scripts/run_bench.sh --out "$out_dir/bench" --rtl "$out_dir/rtl" --threads "$threads" "${tests[@]}" \
+if tb/scripts/run_bench.sh --out "$out_dir/bench" --rtl "$out_dir/rtl" --threads "$threads" ${tests[@]+"${tests[@]}"} \
      > "$out_dir/runs.log" 2>&1; then
-  echo "MUTANT BENCH FAIL: $(basename "$patch_file") passes ${tests[*]}"
+  echo "MUTANT BENCH FAIL: $(basename "$patch_file") passes $runs"
   exit 1
 fi
 if grep -q "^run_bench: build failed" "$out_dir/runs.log"; then
