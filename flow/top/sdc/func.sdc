@@ -89,15 +89,6 @@ set scan_out [get_ports scan_out*]
 set_output_delay {*}$core -max $scan_io $scan_out
 set_output_delay {*}$core -min 0        $scan_out
 
-# Only shift mode reads the scan chains out (specification, sections 3.3
-# and 8.2). The tester samples scan_out only while it shifts, where
-# shift.sdc times the port at the shift rate, so its setup at the core
-# rate is not checked here. Hold stays checked, since the port is clocked.
-# scan_in keeps its setup check, which it meets, because the chain that
-# starts on axi_clk makes it a crossing, and sign-off bounds every
-# crossing.
-set_false_path -setup -to $scan_out
-
 # ----------------------------------------------------------------------------
 # Ports on axi_clk
 # ----------------------------------------------------------------------------
