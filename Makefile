@@ -36,7 +36,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory ir-at-peak" \
-  "$(PYTHON) scripts/vt_share.py $(BUILD)/part/eco/results/6_final.v $(BUILD)/top/results/6_final.v" \
+  "$(PYTHON) scripts/vt_share.py $(BUILD)/part/eco/results/6_final.v $(BUILD)/top/eco/results/6_final.v" \
   "$(MAKE) --no-print-directory handoff"
 
 .PHONY: signoff

@@ -8,7 +8,7 @@ SIGNOFF_PART   ?= $(BUILD)/signoff/swl_part
 SIGNOFF_TOP    ?= $(BUILD)/signoff/swl_top
 CHECK_VIEWS    ?= $(BUILD)/part/views
 CHECK_PART_DIR ?= $(BUILD)/part/eco/results
-CHECK_TOP_DIR  ?= $(BUILD)/top/results
+CHECK_TOP_DIR  ?= $(BUILD)/top/eco/results
 
 .PHONY: clock-report flat-timing ir-at-peak own-checks-bad
 

@@ -8,10 +8,10 @@ HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_STAMPS  := $(HANDOFF)/stamps
 HANDOFF_THREADS := 2
 
-# Routed database of each level, as sign-off judges it: the partition
-# after the repair on the routed database, and the top as routed.
+# Routed database of each level after its repair on the routed database,
+# as sign-off judges it
 HANDOFF_RESULTS_part ?= eco/results
-HANDOFF_RESULTS_top  ?= results
+HANDOFF_RESULTS_top  ?= eco/results
 
 .PHONY: handoff handoff-views handoff-checks
 

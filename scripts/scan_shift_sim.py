@@ -27,7 +27,7 @@ LEVELS = {
     "top": {
         "module": "swl_top",
         "chains": 8,
-        "netlists": ["build/top/results/6_final.v", "build/part/views/swl_part.v"],
+        "netlists": ["build/top/eco/results/6_final.v", "build/part/views/swl_part.v"],
         "models": ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv"],
     },
 }

@@ -12,8 +12,8 @@ part_views = "build/part/views"
 
 [files]
 synth = "build/top/results/1_2_yosys.v"
-odb   = "build/top/results/6_final.odb"
-gds   = "build/top/results/6_final.gds"
+odb   = "build/top/eco/results/6_final.odb"
+gds   = "build/top/eco/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

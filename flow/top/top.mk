@@ -48,7 +48,7 @@ PART_VIEW_TARGET ?= $(PART_VIEWS)/swl_part.gds
 .PHONY: top top-synth top-floorplan top-global-place top-place top-cts \
         top-global-route top-route top-final top-eco
 
-top: top-final
+top: top-eco
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -219,18 +219,19 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-# As in the partition: slew, setup and hold against the extracted parasitics,
-# with only new and resized cells moved, into a folder of its own.
+# As in the partition: setup is mended by Vt swaps alone against the
+# extracted parasitics, which keep every cell and wire, into a folder of its
+# own that sign-off, the checks and the views read. Run R20 ended routing
+# 1.8 ps short at SS on one request input (sign-off), and nine swaps on
+# that database gave +10.2 ps with hold unchanged.
 TOP_ECO         := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_ORFS     = $(ORFS) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top/eco) \
                    TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS)
 
 # Margins in percent of the slew and capacitance limits, and in ps of setup.
-# A stop on DRT-1231 frees the nets named and routes again, up to three
-# times, before every wire goes and the guides are followed.
-TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_MAX_PASSES=100 \
-                    ECO_ROUTE_ROUNDS=3
+TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_MAX_PASSES=100 \
+                    ECO_ROUTE_ROUNDS=3 ECO_VT_ONLY=1
 
 # Results of an earlier run are removed first, and the stage fails unless
 # it writes every one of these files, so that a stopped run never leaves a
@@ -239,15 +240,19 @@ TOP_ECO_FILES := $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb gds spef v sdc)
 
 $(TOP_STAMPS)/eco.stamp: FORCE $(TOP_RESULTS)/6_final.gds
 	@$(STAMP) $@ --setting "$(TOP_ECO_SETTINGS)" $(TOP_RESULTS)/6_final.odb \
-	  $(TOP_RESULTS)/6_final.spef $(TOP_SETTINGS) flow/common/eco.tcl
+	  $(TOP_RESULTS)/6_final.spef $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco_apply.tcl
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.stamp
 	@mkdir -p $(TOP_ECO_RESULTS)
-	@rm -f $(TOP_ECO_RESULTS)/6_*
+	@rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_ECO_RESULTS)/vt_swaps.txt
 	$(call top_run,flow/common/eco.tcl,eco, \
 	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
 	  ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
-	  $(TOP_ECO_SETTINGS))
+	  ECO_SWAPS=$(TOP_ECO_RESULTS)/vt_swaps.txt $(TOP_ECO_SETTINGS))
+	test ! -f $(TOP_ECO_RESULTS)/vt_swaps.txt || \
+	$(call top_run,flow/common/eco_apply.tcl,eco_apply, \
+	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SWAPS=$(TOP_ECO_RESULTS)/vt_swaps.txt \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-6_report do-gds

@@ -103,7 +103,9 @@ set_input_delay {*}$core -min 0 $scan_enable
 # 110 ps at the global route, where repair kept working on them. Hold
 # stays on the launching edge. Both counts are in cycles of the capturing
 # clock, since the hold default of the launching clock would put the hold
-# edge of the axi_clk registers 9 ns late.
+# edge of the axi_clk registers 9 ns late. The exception is the flow's
+# only: sign-off's shift mode times the same paths at the shift period
+# without it, and func and capture hold scan_en constant.
 set_multicycle_path -setup 10 -end -from $scan_enable
 set_multicycle_path -hold  9  -end -from $scan_enable
 
