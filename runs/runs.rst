@@ -38,6 +38,7 @@ R16   swl_part    3       ECO routed    +5.6   0.0       +9.3       0         0 
 R17   swl_top     3       clock tree    -69    -1.53     -197.3     \-        \-   views of R15, stopped
 R18   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, signed off
 R19   swl_top     3       routed        +2.0   0.0       -42.7      0         0    26,575 placed, views of R15
+R20   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0    26,646 placed, signed off
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
