@@ -20,16 +20,15 @@ the behaviour seen at the ports are defined in the Ishim-SWL interface
 specification.
 
 Every figure below names the run that gave it. The partition is run R18
-after its repair on the routed database (flow of commit fbbaad6), which
-sign-off passes. The top is run R19 (flow of commit 07012e7), routed on
-the views of the partition's run R15 and judged by sign-off with the
-views of R18. The block as a whole is not signed off, and section 9
-lists what is still open.
+after its repair on the routed database (flow of commit fbbaad6), and
+the top is run R20 after its repair on the routed database (flows of
+commits ceb9d41 and f70aecb), routed on the views of R18. Sign-off
+passes both. Section 9 lists what is still open.
 
 .. figure:: pictures/layout.png
    :width: 100%
 
-   Routed top of run R19, with the routed partition of run R18 placed at
+   Routed top of run R20, with the routed partition of run R18 placed at
    each of u_part0 to u_part3. Standard cells are coloured by the unit
    of the registers that they connect to, and the ports are drawn
    outside the die in the colour of the unit behind them (request blue,
@@ -68,19 +67,19 @@ chip's registers that launch into the block's inputs and capture its
 outputs must therefore see their clock edge at the same time as the
 block's port registers, that is one insertion delay after the block's
 clock pin, or the difference must be taken off the budgets. The
-insertion delays of run R19, from the clock figures of its sign-off
+insertion delays of run R20, from the clock figures of its sign-off
 run, are given in the following table. Sign-off reads the largest
-distance of one port register from its clock's mean as 32.0 ps.
+distance of one port register from its clock's mean as 31.8 ps.
 
 ==========  ======  ==========  ==============
 Clock       Corner  Mean (ps)   Port registers
 ==========  ======  ==========  ==============
-core_clk    SS      533.7       133
-core_clk    TT      405.3       133
-core_clk    FF      333.3       133
-axi_clk     SS      554.0       86
-axi_clk     TT      417.5       86
-axi_clk     FF      341.0       86
+core_clk    SS      531.7       133
+core_clk    TT      403.0       133
+core_clk    FF      330.9       133
+axi_clk     SS      552.4       86
+axi_clk     TT      416.0       86
+axi_clk     FF      339.5       86
 ==========  ======  ==========  ==============
 
 Sign-off holds the spread to 5% of the period, 50 ps on core_clk and
@@ -221,7 +220,7 @@ during a bucket-map rebuild, from FIGURE peak_start_ns to FIGURE
 peak_end_ns (7468.5 to 8154.5 ns). Sign-off computes the power of each
 level in that window from the activity of the workload on the final
 netlist, at the typical corner and in func mode, and runs static IR on
-the routed database. The block draws 151.1 mW in the window (run R19),
+the routed database. The block draws 151.0 mW in the window (run R20),
 of which each partition counts with the 34.75 mW of its own run (R18).
 The SRAMs are charged 3.5 mW per 256x64 macro and 2.0 mW per 256x32
 macro, which are estimates, because the kit's SRAMs have a typical-only
@@ -230,7 +229,7 @@ model. Every power and IR figure below is therefore an estimate.
 The limit is a static drop of 3% per rail at 1.25 times the peak power,
 summed over the top (bumps to partition pins) and the partition (pins
 to cells). ``make ir-at-peak`` reports that sum for each partition
-instance and for the top's own cells. Its report on runs R18 and R19
+instance and for the top's own cells. Its report on runs R18 and R20
 reads as follows.
 
 .. include:: pictures/ir_at_peak.txt
@@ -245,7 +244,7 @@ the partition's own drop, as the report sums them.
    :width: 80%
 
    Drop at 1.25 times the peak power over the whole block, VDD above and
-   VSS below, from the sign-off IR runs of R19 (top) and R18
+   VSS below, from the sign-off IR runs of R20 (top) and R18
    (partition).
 
 .. figure:: pictures/ir_partition.png
@@ -295,7 +294,7 @@ scan_in[6] to scan_out[6]   u_part3    0, 1
 scan_in[7] to scan_out[7]   u_part3    2, 3
 ==========================  =========  ================
 
-The chains hold 1,325 to 1,741 flops each on runs R18 and R19, and the
+The chains hold 1,325 to 1,741 flops each on runs R18 and R20, and the
 project's scan shift simulation shifts a pattern through every one of
 them on the final netlists.
 
@@ -309,8 +308,8 @@ rests on.
 =====================  ===============================================================
 View                   Content and basis
 =====================  ===============================================================
-GDS                    Routed top of R19 with the routed partition of R15 merged at
-                       each instance (the signed-off partition is R18, section 9). The SRAM cells are empty, because the kit's
+GDS                    Routed top of R20 with the routed partition of R18 merged at
+                       each instance. The SRAM cells are empty, because the kit's
                        SRAMs have only an abstract (LEF) and a typical Liberty, so
                        the chip must supply their layout
 LEF                    Abstract of the routed top, with the signal pins of section 8
@@ -318,7 +317,8 @@ LEF                    Abstract of the routed top, with the signal pins of secti
 Liberty SS, TT, FF     Timing model of the top at each corner, written from the
                        routed database and its parasitics. Arcs through the SRAMs
                        rest on their typical-only model with a 10% derate, so they
-                       are estimates
+                       are estimates. The output arcs differ from flat timing
+                       (section 9)
 Netlist                Final Verilog of the top and of the partition
 SPEF                   Extracted parasitics of the routed top at SS, TT and FF, which
                        are the same, because the kit has one set of RC rules
@@ -351,7 +351,7 @@ north and south pins west to east. A bus is placed from bit 0 upwards.
 -------
 
 The ports of ``swl_top`` are placed as given in the following table
-(run R19). The south pins are kept to the strip's stretch of the south
+(run R20). The south pins are kept to the strip's stretch of the south
 edge, from x = 1.08 to 74.68 um.
 
 =====  =================  ==================================================  ====  =====  ====================
@@ -401,16 +401,20 @@ the following table, each with its figure and the run that gave it.
 ===========================  ==========================================================  =========
 Item                         Figure                                                      Run
 ===========================  ==========================================================  =========
-Top hold                     -57.0 ps at SS, -42.7 ps at FF on core_rst_n into           R19
-                             u_reset.core_capture_n, in every mode
-Top slew at a partition pin  u_part1/cfg_addr[0] at 111.3 ps against the view's 100 ps   R19
-Top built on earlier views   the top's GDS and partition abstract are those of R15, not  R19
-                             of the signed-off R18 (lvs, drc, macros)
-Flat timing                  hold as above, setup -0.010 ns at SS on request inputs      R18, R19
-View output arcs             late clock-to-output only, output wire left out            R18, R19
+View output arcs             one clock-to-output for early and late: the partition's     R18, R20
+                             early arcs up to 19.1 ps late at SS, the top's output
+                             arcs up to 7 ps short at 4 fF and 164 ps short at 92 fF
+View input arcs of the top   ten setup arcs to axi_clk differ from flat timing by one    R20
+                             core period, and the falling edge's late insertion delay
+                             by 189 to 288 ps
 SRAM layout and power        SRAM cells empty in the GDS, SRAM power and timing are      all
                              estimates from a typical-only model
-Bump map                     IR rests on the bump array of section 5.2                   R19
-Refused inserts              47 of about 686 first-sight keys in the peak window, which  R19
+Bump map                     IR rests on the bump array of section 5.2                   R20
+Refused inserts              47 of about 686 first-sight keys in the peak window, which  R20
                              no goal bounds
 ===========================  ==========================================================  =========
+
+Until the view arcs match, hold at the block's outputs should be checked
+by flat timing of the chip with the delivered netlists and SPEF, which
+the project's own flat timing does for the block (it passes on R18 and
+R20, hold +5 ps at FF).

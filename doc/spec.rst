@@ -841,19 +841,19 @@ measured again, so that they stay within the 30 ps that section 5.2
 needs after detailed routing. The clock pins of the two map macros are
 hung on the register tree after it is built.
 
-The insertion delays of run R19 after routing (extracted, flow
-constraints) are given in the following table.
+The insertion delays of run R20 after its repair on the routed database
+(extracted, flow constraints) are given in the following table.
 
 =============================================  ==============  ==============
 Level                                          SS (ps)         FF (ps)
 =============================================  ==============  ==============
-core_clk pin to the partition clock pins       333.3 to 337.5  194.9 to 220.2
-Partition clock pin to its registers (view)    210.8           135.1
-core_clk pin to the strip registers, mean      533.7           333.3
-Strip register skew                            46.3            37.6
-Partition registers against the strip mean     +10.5 to +14.6  -3.2 to +22.1
-Map macro clock pins against the strip mean    +2.6, +9.6      +2.8, +9.7
-axi_clk pin to its registers, mean             554.0           341.0
+core_clk pin to the partition clock pins       314.7 to 336.0  189.4 to 207.2
+Partition clock pin to its registers (view)    211.1           135.3
+core_clk pin to the strip registers, mean      531.7           330.9
+Strip register skew                            45.7            37.4
+Partition registers against the strip mean     -5.8 to +15.5   -6.2 to +11.6
+Map macro clock pins against the strip mean    -3.8, +12.9     -1.5, +14.4
+axi_clk pin to its registers, mean             552.4           339.5
 =============================================  ==============  ==============
 
 The axi_clk tree is built to the same latency as the core tree at the

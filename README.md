@@ -13,7 +13,7 @@ instances of one hardened table partition (`swl_part`: three ways of two
 
 ![Top floorplan](doc/pictures/layout.png)
 
-The picture shows the routed top of run R19 (428.22 x 214.11 um) with the
+The picture shows the routed top of run R20 (428.22 x 214.11 um) with the
 routed partition of run R18 placed at each of its four instances. The
 strip along the west edge holds the top's own logic and the two map
 macros. The request and result pins are on the west edge, and the AXI,
@@ -25,30 +25,24 @@ and east edges around the hazard slots.
 
 ## Status
 
-The design is **not signed off**. Both levels have been rebuilt and
-routed with the closure changes of this release and taken through a
-whole `signoff` run each (figures below), and the RTL is frozen (section
-below). The table partition `swl_part` is signed off: sign-off
-of its final layout (run R18 after the Vt repair on the routed database)
-gives SIGNOFF PASS. The top `swl_top` is not: on one endpoint the
-reset capture register misses hold by 57 ps, one partition input pin
-switches in 111 ps against the 100 ps that the partition's view allows,
-and the top was routed on the views of an earlier build of the
-partition (run R15), so its GDS and abstract of the partition differ
-from the signed-off ones (lvs, drc and macros). Flat timing across both
-levels fails on the same hold and on 10 ps of request-input setup. The
-top must be rebuilt on the final partition views with those two fixes.
+Both levels are signed off. `signoff` gives SIGNOFF PASS on the table
+partition `swl_part` (run R18 after its Vt repair on the routed
+database) and on the top `swl_top` (run R20, built on the final
+partition views and repaired by Vt swaps on its routed database). The
+project's own checks pass on the same layouts, except the hand-off
+view-arc check (open items below). A `make signoff` from a clean
+checkout of commit f70aecb, which rebuilds both levels, was started for
+the release and had rebuilt the partition bit for bit as R18 after its
+repair (same netlist, views and swaps); its result is recorded in the
+release section once it ends.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The partition figures come from run R18 (flow of
-commit bfe33cc, from R15's build of commit 4183690) and the top figures
-from run R19 (flow of commit 07012e7, on the views of R15). Sign-off of
-the partition was run on commit fbbaad6 and of the top on commit
-b41c08a, which changed only the pending list, with the top judged on
-R18's views. The own checks ran on the same builds at commit b41c08a. Commit
-8c8dc71 later merged two loops of the repair stage without changing
-its output (the same 209 swaps on R18), and since the stage is stamped
-by content, a `make` in an existing build redoes it once.
+commit bfe33cc, from R15's build of commit 4183690) with its sign-off on
+commit fbbaad6. The top figures come from run R20 (flow of commit
+ceb9d41 on R18's views, its repair stage of commit f70aecb) with its
+sign-off on commit f70aecb. The own checks ran on R18 and R20 at the
+same commit.
 
 The targets are compared with the measured figures in the following
 table.
@@ -56,25 +50,25 @@ table.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R18 with Vt repair, sign-off of fbbaad6 |
-| Sign-off, top | SIGNOFF PASS | FAIL: open slack, electrical, lvs, macros; drc failed on the lvs cause (row added after the run) | R19, sign-off of b41c08a |
-| Throughput | 1.0 request a cycle | 1.0000 | R19 sign-off bench (b41c08a) |
-| Latency, request pin to result pin | at most 16 cycles | 12 | R19 sign-off goal (b41c08a), `make latency-check` |
-| Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R19 sign-off (b41c08a) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R20 with Vt repair, sign-off of f70aecb |
+| Throughput | 1.0 request a cycle | 1.0000 | R20 sign-off bench (f70aecb) |
+| Latency, request pin to result pin | at most 16 cycles | 12 | R20 sign-off bench (f70aecb), `make latency-check` (f70aecb) |
+| Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R20 sign-off (f70aecb) |
 | Setup at SS, 1.0 GHz, partition | WNS >= 0 | +5.2 ps | R18 sign-off (fbbaad6) |
 | Hold, partition | >= 0 | +5.3 ps at FF | R18 sign-off (fbbaad6) |
-| Setup at SS, top | WNS >= 0 | +6.2 ps | R19 sign-off (b41c08a) |
-| Hold, top | >= 0 | -57.0 ps at SS, -42.7 ps at FF, one endpoint (core_rst_n into u_reset.core_capture_n) | R19 sign-off (b41c08a) |
-| Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 22.1 ps top | R18 (fbbaad6), R19 (b41c08a) sign-off |
-| Slew, top | library 320 ps, partition view 100 ps | 1 pin at 111.3 ps (view limit) | R19 sign-off (b41c08a) |
-| Partitions against the strip's registers | within 30 ps | +14.9 ps at SS, +22.3 ps at FF (pass) | R19, `make clock-report` (b41c08a) |
-| Flat timing, both levels | >= 0 | hold -0.050 ns at SS (core_capture_n), setup -0.010 ns at SS on request inputs | R18 and R19, `make flat-timing` (b41c08a) |
-| SLVT share | at most 28% | 13.4% partition, 8.5% top | R18, R19, `scripts/vt_share.py` (b41c08a) |
+| Setup at SS, top | WNS >= 0 | +10.9 ps | R20 sign-off (f70aecb) |
+| Hold, top | >= 0 | +7.1 ps at FF | R20 sign-off (f70aecb) |
+| Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 22.8 ps top | R18 (fbbaad6), R20 (f70aecb) sign-off |
+| Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R20 sign-off (f70aecb) |
+| Partitions against the strip's registers | within 30 ps | +15.5 ps at SS, +11.6 ps at FF (pass) | R20, `make clock-report` (f70aecb) |
+| Flat timing, both levels | >= 0 | setup +0.005 ns at SS, hold +0.005 ns at FF (pass) | R18 and R20, `make flat-timing` (f70aecb) |
+| SLVT share | at most 28% | 13.4% partition, 8.4% top | R18, R20, `scripts/vt_share.py` (f70aecb) |
 | Static IR, partition share | 0.5% | 0.40% | R18 sign-off (fbbaad6) |
-| Static IR, top share | 1.9% | 0.99% | R19 sign-off (b41c08a) |
-| IR at 1.25 times peak, per rail | 3% | VDD 1.534% (u_part3), VSS 1.738% (u_part1) | R18 and R19, `make ir-at-peak` (b41c08a) |
+| Static IR, top share | 1.9% | 0.99% | R20 sign-off (f70aecb) |
+| IR at 1.25 times peak, per rail | 3% | VDD 1.534% (u_part3), VSS 1.738% (u_part1) | R18 and R20, `make ir-at-peak` (f70aecb) |
 | Partition utilization at floorplan | 52 +- 2% | 52.0% | CI floorplan check of fbbaad6 |
 | Partition cells | about 26,000 planned | 30,882 synthesized, 40,578 placed | R18 (flow bfe33cc, repair fbbaad6) |
-| Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,575 placed | R19 (flow 07012e7) |
+| Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,646 placed | R20 (flow ceb9d41, repair f70aecb) |
 | Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R18 sign-off (fbbaad6) |
 
 ## RTL freeze
@@ -108,9 +102,14 @@ Closed:
   logic (run R18's sign-off). Mutants 102 and 106 are caught by new checks
   in runs displace and age, and 101 and 12 are answered by proofs
   (`make mutant-proofs`, specification section 9.1.4).
-* Constraints for the func, capture and shift modes at both levels.
-  Only shift mode reads the scan chains, so scan_out setup is not checked
-  in func and capture (specification, section 8).
+* Constraints for the func, capture and shift modes at both levels. The
+  top times scan_out at the core rate in func and capture too, where the
+  chains meet the 400 ps output budget (+11.1 ps at SS on R20), so the
+  top's sign-off constraints carry no false or multicycle path. The
+  flow's own constraints give the scan_en paths ten core cycles, the
+  shift period, and sign-off's shift mode times the same paths at that
+  period without an exception (shift setup passes, +4.46 ns at SS on
+  R20).
 * The table partition is signed off (run R18 after its repair on the
   routed database): SIGNOFF PASS with setup +5.2 ps at SS, hold +5.3 ps
   at FF, clock-pin slew 46.5 ps at TT and IR 0.40%. Its SRAMs are
@@ -118,64 +117,67 @@ Closed:
   and standing on an M5 strap pair, the flow holds data transitions to
   100 ps, and the last 14.4 ps of setup were closed by 209 Vt swaps on
   the routed database, which route nothing again (`make part-eco`).
-* The top's flow fences its own cells in the strip, buffers the
-  two-row nets at the channel mouths, builds a clock trunk to the
-  partition pins, balances the partitions again on the global routes and
-  repairs hold under every mode (run R19). Sign-off passes levels,
-  clocks, ir, bench, coverage, mutants, rtl, gatesim, routing,
-  constraints and exceptions, with setup +6.2 ps and no pin over the
-  library's slew limit (R13: 114).
+* The top is signed off (run R20 after its repair on the routed
+  database): SIGNOFF PASS with setup +10.9 ps at SS, hold +7.1 ps at FF,
+  clock-pin slew 22.8 ps at TT, IR 0.99%, drc and lvs clean. Its flow
+  fences its own cells in the strip, buffers the two-row nets at the
+  channel mouths, builds a clock trunk to the partition pins, balances
+  the partitions again on the global routes, repairs hold under every
+  mode with a delay chain where the resizer stops, and holds the
+  partition pins to 70 ps in its own copies of the views. Nine Vt swaps
+  on the routed database closed the last 2.5 ps of setup (`make
+  top-eco`, which `make top` now runs).
 * The partition views carry the 100 ps input limit and take their setup
   checks at that edge with the derates, so flat timing no longer finds
-  the configuration bus 116 ps short (R12/R13).
+  the configuration bus 116 ps short (R12/R13). Flat timing reads the
+  constraints that the top's sign-off resolved, so both count the port
+  budgets from the same register, and it passes in every mode at SS and
+  FF on R18 and R20 (setup +5 ps, hold +5 ps, both inside a partition).
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
-  13 cases), on R18 and R19: scan shift simulation through every
-  chain, uncontended latency (12 cycles), SLVT share (13.4% and 8.5%),
-  clock report (partitions +14.9 ps at SS and +22.3 ps at FF from the
-  strip's registers, against 30 ps), IR at 1.25 times the peak-window
-  power (worst 1.738% on VSS at u_part1, against 3%) and the four-state
-  reset check.
+  15 cases), on R18 and R20: scan shift simulation through every
+  chain, uncontended latency (12 cycles), SLVT share (13.4% and 8.4%),
+  clock report (partitions +15.5 ps at SS and +11.6 ps at FF from the
+  strip's registers, against 30 ps), flat timing, IR at 1.25 times the
+  peak-window power (worst 1.738% on VSS at u_part1, against 3%) and the
+  four-state reset check.
 * `make handoff` writes the GDS, LEF, Liberty per corner, netlist, SPEF,
-  mode SDCs and pin order of both levels into `build/handoff`, and checks
-  the delivered files against what sign-off judged and the LEF against
-  the layout.
+  mode SDCs and pin order of both levels into `build/handoff`. The
+  delivered files are those that sign-off judged and the LEF matches the
+  layout at both levels (R18 and R20).
 
 Open, each with its figures in `signoff/pending` or the run records:
 
-* Top hold, -57.0 ps at SS and -42.7 ps at FF on one endpoint: the
-  input delay of core_rst_n counts from a register whose clock arrives
-  50 ps before that of u_reset.core_capture_n, and the repair stopped
-  on it (RSZ-0064). Flat timing fails on the same endpoint, and on 10 ps
-  of setup at request inputs, where it counts port budgets over every
-  register (run R19's record).
-* One partition input pin of the top, u_part1/cfg_addr[0], at 111.3 ps
-  against the view's 100 ps (run R19).
-* The top was routed on run R15's partition views, so its GDS and its
-  abstract of the partition differ from the signed-off partition (lvs,
-  drc and macros at the top). The top must be rebuilt on the final
-  views, which takes about an hour.
-* `make handoff`: the delivered files match what sign-off judged and
-  the LEF matches the layout, but the view-arc check fails. It still
-  times input arcs at an ideal edge without derates, while the views now
-  take setup at the 100 ps input limit with the derates, and on R12/R13
-  it found output arcs that carry only the late clock-to-output (view_arcs
-  in `signoff/pending`). Hold across the partition boundary rests on
-  flat timing.
+* `make handoff`: the view-arc check fails. Every input check of the
+  partition's views now equals flat timing, but the output arcs of
+  write_timing_model carry one clock-to-output for early and late, so
+  the partition's early arcs are up to 19.1 ps late at SS (9.6 ps at
+  FF), and at a 92 fF load the late arcs are 10.8 ps short. The top's
+  views differ more: their output arcs leave out up to 164 ps of the
+  path at 92 fF (scan_out[5] across the die, 7 ps at 4 fF), ten setup
+  arcs from core_rst_n, scan_en and scan_in to axi_clk differ by one
+  core period, and the late insertion delay of the falling edge differs
+  by 189 to 288 ps (view_arcs in `signoff/pending`). Hold across the
+  partition boundary rests on flat timing, which passes.
 * The full repair on the routed database (hold buffers and sizing)
   stopped on R18 with 515 routing violations after its second round; it
-  closed R12 (run R16, 85 minutes). The Vt-only repair is what `make
-  part-eco` runs now.
-* Partition mutants 15, 22 and 24 survive (order of table work and gap
-  bubbles, which the interface specification leaves free); mutant 12 is
-  answered by a proved property and an argument, not a direct
-  equivalence run, which stays undecided.
-* The scan_out setup exception in func and capture and the flow-only
-  scan_en multicycle rest on the test plan, with no proof or testbench
-  assertion.
+  closed R12 (run R16, 85 minutes). Both levels' repair stages run the
+  Vt-only path.
+* Partition mutants 15, 22 and 24 survive. Each changes only the order of
+  table work or the timing of gap bubbles, which the interface
+  specification leaves free, and every rule of the interface holds on
+  them (specification section 9.1.4, `make mutant-survivors`). Whether
+  mutant 15 can starve a waiting slot under a stream of walk steps into
+  one way is neither shown nor proved. Mutant 12 is answered by a proved
+  property and an argument, not a direct equivalence run, which stays
+  undecided.
+* The flow-only scan_en multicycle rests on the test plan and on
+  sign-off's shift mode, not on a proof or a testbench assertion.
 * Refusal rate at the peak load, 47 of about 686 first-sight keys
   (review case C1); no goal bounds it.
 * The partitions' constant evt_age bits are listed as a static crossing,
   which sign-off takes on the reason alone.
+* CI takes 26 to 28 minutes against the 20 it aims at, because the
+  partition's placement repair works to the 100 ps transition target.
 
 ## Release 1.0
 
