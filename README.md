@@ -181,16 +181,14 @@ Open, each with its figures in `signoff/pending` or the run records:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. It delivers the
-signed-off table partition (run R18 after its Vt repair, SIGNOFF PASS
-on commit fbbaad6) and the top of run R19, which is not signed off
-(open items above). `signoff run signoff/swl_part.toml --release` on
-the partition gives SIGNOFF PASS (29 groups, record included); the top
-was not run with --release, since it has open items. A `make signoff` from a
-clean checkout, which rebuilds both levels and takes about four hours,
-was not run on the release commit; the figures above come from the runs
-named, built from the commits their records give. The release record
-is `runs/release_1_0.rst`.
+Release 1.0 delivers the signed-off table partition (run R18 after its
+Vt repair, SIGNOFF PASS on commit fbbaad6) and the signed-off top (run
+R20 after its Vt repair, SIGNOFF PASS on commit f70aecb), with the open
+items above. `signoff run signoff/swl_part.toml --release` on the
+partition gave SIGNOFF PASS (29 groups, record included). The release
+run, a `make signoff` from a clean checkout of commit f70aecb on six
+threads, is in progress; the partition's stages reproduced R18 after its
+repair exactly. The release record is `runs/release_1_0.rst`.
 
 ## Using it
 
