@@ -31,6 +31,7 @@ ci: ci-part-place
 SIGNOFF_STEPS := \
   "signoff run signoff/swl_part.toml -j $(NUM_CORES) --out $(BUILD)/signoff/swl_part" \
   "signoff run signoff/swl_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/swl_top" \
+  "bash scripts/reset_x_sim.sh" \
   "$(MAKE) --no-print-directory scan-shift-sim" \
   "$(MAKE) --no-print-directory latency-check" \
   "$(MAKE) --no-print-directory clock-report" \
