@@ -9,20 +9,20 @@ Release 1.0
 1. Contents
 ===========
 
-Release 1.0 is commit f70aecb, on which the release run below was made.
-It holds the frozen RTL (commit 82ad159), the flows that build the two
-levels, the sign-off configurations with the locked limits, the bench,
-the own checks and the documents. Later commits change the records, the
-documents and the list of steps of ``make signoff`` (section 4). The
-routed databases are not committed; ``make`` rebuilds them from the
-committed files, and the release run did so. They are given in the
-following table.
+Release 1.0 is commit a0ff9bf, on which the last step of the release run
+below was made. It holds the frozen RTL (commit 82ad159), the flows that
+build the two levels, the sign-off configurations with the locked
+limits, the bench, the own checks and the documents. Its flows are those
+of commit f70aecb. Later commits change only the records and the
+documents. The routed databases are not committed; ``make`` rebuilds
+them from the committed files, and the release run did so. They are
+given in the following table.
 
 =========  ====================================  ====================================  ============
 Level      Release run                           Same as                               Sign-off
 =========  ====================================  ====================================  ============
-swl_part   R21, clean checkout of f70aecb        R18 after its Vt repair (209 swaps)   SIGNOFF PASS
-swl_top    R21, clean checkout of f70aecb        R20 after its Vt repair (9 swaps)     TOP_VERDICT
+swl_part   R21, clean checkout                   R18 after its Vt repair (209 swaps)   SIGNOFF PASS
+swl_top    R21, clean checkout                   R20 after its Vt repair (9 swaps)     SIGNOFF PASS
 =========  ====================================  ====================================  ============
 
 "Same as" means an equal final netlist and equal Vt swaps (compared by
@@ -32,18 +32,26 @@ the top.
 2. Release run
 ==============
 
-The release run R21 is ``make signoff`` on a clean clone of the
-repository in two steps on one build folder:
+The release run R21 was made in one clone of the repository, cloned
+empty, with its build folder on the local cache, in three steps:
 
 1. ``make part NUM_CORES=8`` on commit ceb9d41 rebuilt the partition to
-   its views (100.7 minutes), with stamps equal to those of commit
-   f70aecb, since no partition input changed between the two.
+   its views in 100.7 minutes. No partition input changed between
+   ceb9d41 and a0ff9bf, so its stamps hold for both.
 2. After ``git pull`` to f70aecb, ``make signoff NUM_CORES=6`` kept the
-   partition (its stamps were unchanged), built the top from synthesis
-   through its Vt repair (67 minutes), and ran both sign-offs and every
-   own check (RUN_MINUTES minutes in all).
+   partition, built the top from synthesis through its Vt repair in 67
+   minutes, and ran both sign-offs. The partition gave SIGNOFF PASS. The
+   top passed 29 groups and failed the record group alone, because
+   runs/signoff.csv of that commit still held run R19's figures (hold
+   -0.057 ns, four exceptions, 16 excepted endpoints), while R20's were
+   recorded one commit later. The run was stopped in its scan shift
+   step.
+3. After ``git pull`` to a0ff9bf, which carries R20's recorded figures
+   and the reset check as a step of ``make signoff``, ``make signoff
+   NUM_CORES=6`` rebuilt nothing and ran both sign-offs and every own
+   check in 69 minutes. It ended with make handoff as its one failed step.
 
-Its results are given in the following table.
+The results of the third step are given in the following table.
 
 =======================================  ================================================
 Step                                     Result
@@ -51,19 +59,24 @@ Step                                     Result
 signoff, swl_part                        SIGNOFF PASS, 29 groups: setup +5.2 ps at SS,
                                          hold +5.3 ps at FF, clock-pin slew 46.5 ps at
                                          TT, IR 0.40%, mutants 86.7% and 95.0%
-signoff, swl_top                         TOP_RESULT
-scan shift simulation                    SCAN_RESULT
-latency                                  LAT_RESULT
-clock report                             CLOCK_RESULT
-flat timing                              FLAT_RESULT
-IR at 1.25 times peak                    IR_RESULT
-SLVT share                               VT_RESULT
-make handoff                             HANDOFF_RESULT
+signoff, swl_top                         SIGNOFF PASS, 30 groups with the record: setup
+                                         +10.9 ps at SS, hold +7.1 ps at FF, clock-pin
+                                         slew 22.8 ps at TT, IR 0.99%, drc 0
+four-state reset check                   pass
+scan shift simulation                    pass, every chain at both levels
+latency                                  pass, 12 cycles against 16
+clock report                             pass, partitions +15.5 ps at SS and +11.6 ps
+                                         at FF from the strip's mean, against 30 ps
+flat timing                              pass in every mode at SS and FF, setup +5 ps
+                                         and hold +5 ps, both inside a partition
+IR at 1.25 times peak                    pass, VDD 1.534% (u_part3), VSS 1.738%
+                                         (u_part1), against 3%
+pass, 13.4% partition, 8.4% top
+make handoff                             fail: delivered files and LEF pass at both
+                                         levels; view arcs fail (partition 198, 182
+                                         and 155 arcs at SS, TT and FF; top 718, 717
+                                         and 703)
 =======================================  ================================================
-
-The four-state reset check was not among the steps of ``make signoff``
-on f70aecb. It was added afterwards (commit 4a9ca00) and run by hand in
-the release run's clone, where it passed (RESET_RESULT).
 
 3. Open
 =======

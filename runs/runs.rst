@@ -39,6 +39,8 @@ R17   swl_top     3       clock tree    -69    -1.53     -197.3     \-        \-
 R18   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, signed off
 R19   swl_top     3       routed        +2.0   0.0       -42.7      0         0    26,575 placed, views of R15
 R20   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0    26,646 placed, signed off
+R21   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, release, = R18
+R21   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0    26,646 placed, release, = R20
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -46,3 +48,5 @@ R20   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0 
 
 Each run of the table has a record in this folder, named after its run
 number, with the tool's lines, the diagnosis and the fix that followed.
+The release run R21, a ``make signoff`` from a clean checkout, is
+recorded in release_1_0.rst.

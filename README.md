@@ -29,12 +29,11 @@ Both levels are signed off. `signoff` gives SIGNOFF PASS on the table
 partition `swl_part` (run R18 after its Vt repair on the routed
 database) and on the top `swl_top` (run R20, built on the final
 partition views and repaired by Vt swaps on its routed database). The
-project's own checks pass on the same layouts, except the hand-off
-view-arc check (open items below). A `make signoff` from a clean
-checkout of commit f70aecb, which rebuilds both levels, was started for
-the release and had rebuilt the partition bit for bit as R18 after its
-repair (same netlist, views and swaps); its result is recorded in the
-release section once it ends.
+release run R21, a `make signoff` from a clean checkout, rebuilt both
+levels to the same netlists and Vt swaps and gave SIGNOFF PASS at both
+levels on release commit a0ff9bf, with every own check passing except
+the hand-off view-arc check (open items below), so `make signoff` as a
+whole still exits with a failed step.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The partition figures come from run R18 (flow of
@@ -42,7 +41,8 @@ commit bfe33cc, from R15's build of commit 4183690) with its sign-off on
 commit fbbaad6. The top figures come from run R20 (flow of commit
 ceb9d41 on R18's views, its repair stage of commit f70aecb) with its
 sign-off on commit f70aecb. The own checks ran on R18 and R20 at the
-same commit.
+same commit. The release run R21 (commit a0ff9bf) gave the same figures
+for every sign-off and own-check row of the table.
 
 The targets are compared with the measured figures in the following
 table.
@@ -181,14 +181,18 @@ Open, each with its figures in `signoff/pending` or the run records:
 
 ## Release 1.0
 
-Release 1.0 delivers the signed-off table partition (run R18 after its
-Vt repair, SIGNOFF PASS on commit fbbaad6) and the signed-off top (run
-R20 after its Vt repair, SIGNOFF PASS on commit f70aecb), with the open
-items above. `signoff run signoff/swl_part.toml --release` on the
-partition gave SIGNOFF PASS (29 groups, record included). The release
-run, a `make signoff` from a clean checkout of commit f70aecb on six
-threads, is in progress; the partition's stages reproduced R18 after its
-repair exactly. The release record is `runs/release_1_0.rst`.
+Release 1.0 is commit a0ff9bf. It delivers the signed-off table
+partition and the signed-off top, with the open items above. The
+release run R21 rebuilt both from a clean clone: the partition on
+eight threads (equal to R18 after its repair) and the top on six
+(equal to R20 after its repair), and `make signoff` on a0ff9bf gave
+SIGNOFF PASS on both levels (29 and 30 groups, the record check among
+the top's) with every own check passing except the view arcs of `make
+handoff`. The clone's build was made in steps on commits ceb9d41 and
+f70aecb, whose stage inputs equal those of a0ff9bf, and the last step
+rebuilt nothing. `signoff run signoff/swl_part.toml --release` on the
+partition gave SIGNOFF PASS earlier (29 groups); the top was not run
+with --release. The release record is `runs/release_1_0.rst`.
 
 ## Using it
 
@@ -203,9 +207,9 @@ module. `make model` also needs Debian's `rumur`.
 | `make part`, `make top` | Each level to routed GDS in `build/`, the partition with its views for the top |
 | `make signoff` | Both levels, then `signoff` on each and every own check; fails if any step fails |
 | `make part-place`, `make top-place` | A level through placement |
-| `make part-eco`, `make top-eco` | Repair on the routed database (the partition's runs in `make part`) |
+| `make part-eco`, `make top-eco` | Vt repair on the routed database (run by `make part` and `make top`) |
 | `make handoff` | Hand-off views of both levels and their checks in `build/handoff` |
-| `make mutant-tests`, `make mutant-proofs` | Tests and proofs for the partition's surviving mutants, with their bad cases |
+| `make mutant-tests`, `make mutant-proofs`, `make mutant-survivors` | Tests and proofs for the partition's surviving mutants, and every run on the three that survive, with their bad cases |
 | `make scan-shift-sim`, `make latency-check` | Scan shift through every chain of the final netlists; uncontended latency |
 | `make clock-report`, `make flat-timing`, `make ir-at-peak` | Own checks on the final layouts and sign-off results |
 | `make own-checks-bad` | Each own check on its bad input, which must fail |
@@ -214,11 +218,11 @@ module. `make model` also needs Debian's `rumur`.
 | `make picture` | `doc/pictures`: the routed top, one partition and the drop maps of the last `make ir-at-peak` |
 | `signoff run signoff/swl_top.toml` | Sign-off of the top |
 
-`bash .ci/run` on a clean clone of commit 88626de, with HOME unset,
-passed all 14 steps in 28.0 minutes on eight threads with the machine
-otherwise idle. That is over the 20 minutes that CI aims at: the
+`bash .ci/run` on a clean clone of commit ffb20ee, with HOME unset,
+passed all 14 steps in 27.7 minutes on eight threads, on a machine shared
+with the release run. That is over the 20 minutes that CI aims at: the
 partition through placement takes 16 minutes since the flow holds data
-transitions to 100 ps. The later commits change documents only.
+transitions to 100 ps. The later commits do not change what CI runs.
 
 `build/` may be a link to a cache folder. `make` rebuilds every result
 from the committed files, and a stage is redone when the content of its
