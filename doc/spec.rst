@@ -1803,7 +1803,9 @@ project scripts listed in the following table.
        after the minimum resets (``scripts/reset_x_sim.sh``)
    * - Flat timing
      - The top and the four partitions, timed flat from their final
-       netlists and parasitics, meet setup and hold at both corners
+       netlists and parasitics with the constraints that the top's
+       sign-off resolved for each mode and corner, meet setup and hold
+       at both corners
    * - Threshold voltage share
      - SLVT cells are at most 28% of the cells at each level
    * - IR drop at 1.25 times peak
