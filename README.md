@@ -119,7 +119,8 @@ Closed:
   the routed database, which route nothing again (`make part-eco`).
 * The top is signed off (run R20 after its repair on the routed
   database): SIGNOFF PASS with setup +10.9 ps at SS, hold +7.1 ps at FF,
-  clock-pin slew 22.8 ps at TT, IR 0.99%, drc and lvs clean. Its flow
+  clock-pin slew 22.8 ps at TT, IR 0.99%, no drc violation, and lvs
+  passing as sign-off traces it (ASAP7 has no LVS deck). Its flow
   fences its own cells in the strip, buffers the two-row nets at the
   channel mouths, builds a clock trunk to the partition pins, balances
   the partitions again on the global routes, repairs hold under every
