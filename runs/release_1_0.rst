@@ -78,6 +78,11 @@ make handoff                             fail: delivered files and LEF pass at b
                                          and 703)
 =======================================  ================================================
 
+``signoff run signoff/swl_top.toml --release -j 8`` in the same clone on
+a0ff9bf then gave SIGNOFF PASS with 30 groups in 24 minutes. The
+partition's ``--release`` run (commit fbbaad6, the same configuration
+and layout) had given SIGNOFF PASS with 29 groups.
+
 3. Open
 =======
 

@@ -191,9 +191,9 @@ SIGNOFF PASS on both levels (29 and 30 groups, the record check among
 the top's) with every own check passing except the view arcs of `make
 handoff`. The clone's build was made in steps on commits ceb9d41 and
 f70aecb, whose stage inputs equal those of a0ff9bf, and the last step
-rebuilt nothing. `signoff run signoff/swl_part.toml --release` on the
-partition gave SIGNOFF PASS earlier (29 groups); the top was not run
-with --release. The release record is `runs/release_1_0.rst`.
+rebuilt nothing. `signoff run --release` gave SIGNOFF PASS on the partition
+earlier (29 groups, commit fbbaad6) and on the top in the release run's
+clone on a0ff9bf (30 groups, 24 minutes on eight threads). The release record is `runs/release_1_0.rst`.
 
 ## Using it
 
