@@ -71,7 +71,7 @@ flat timing                              pass in every mode at SS and FF, setup 
                                          and hold +5 ps, both inside a partition
 IR at 1.25 times peak                    pass, VDD 1.534% (u_part3), VSS 1.738%
                                          (u_part1), against 3%
-pass, 13.4% partition, 8.4% top
+SLVT share                               pass, 13.4% partition, 8.4% top
 make handoff                             fail: delivered files and LEF pass at both
                                          levels; view arcs fail (partition 198, 182
                                          and 155 arcs at SS, TT and FF; top 718, 717
