@@ -157,6 +157,7 @@ ARC_DESIGN=swl_$(1) ARC_NETLIST=$(call handoff_dir,$(1))/swl_$(1).v \
   $(STA) -no_init -no_splash -exit scripts/view_arcs.tcl \
   > $(HANDOFF)/logs/view_arcs_$(1)_$(2).log 2>&1 \
 && $(PYTHON) scripts/view_arcs.py --liberty $(call handoff_dir,$(1))/swl_$(1)_$(2).lib \
+  --early-liberty $(call handoff_dir,$(1))/swl_$(1)_$(2)_early.lib \
   --flat $(HANDOFF_WORK)/swl_$(1)_$(2)_flat.txt --tolerance $(HANDOFF_TOLERANCE) \
   --report $(HANDOFF_REPORTS)/arcs_swl_$(1)_$(2).rpt
 endef

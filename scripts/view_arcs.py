@@ -214,7 +214,7 @@ class Tally:
             self.worst, self.where = difference, where
 
 
-def compare(arcs, flat, tolerance, findings):
+def compare(arcs, early_arcs, flat, tolerance, findings):
     # Clock port names in the view map to the flat session's clocks
     clock_of = {}
     for clock, sources in flat["clocks"].items():
@@ -264,6 +264,19 @@ def compare(arcs, flat, tolerance, findings):
         else:
             judge(role, view_checks[key], flat["checks"][key][0], where)
 
+    # The early twin must equal the view in all but its clock-to-output
+    # tables.
+    for part in ("ports", "capacitance", "checks", "trees"):
+        if arcs[part] != early_arcs[part]:
+            differ = sorted(str(key) for key in set(arcs[part]) | set(early_arcs[part])
+                            if arcs[part].get(key) != early_arcs[part].get(key))
+            findings.append(f"the early twin differs from the view in its {part}: "
+                            f"{len(differ)} entries, {differ[0]} first")
+    if set(arcs["outputs"]) != set(early_arcs["outputs"]):
+        findings.append("the early twin and the view have different clock-to-output arcs")
+    early_outputs = {(pin, clock_of.get(related), edge, output_edge): value
+                     for (pin, related, edge, output_edge), value in early_arcs["outputs"].items()}
+
     view_outputs = {}
     for (pin, related, edge, output_edge), value in arcs["outputs"].items():
         clock = clock_of.get(related)
@@ -280,12 +293,18 @@ def compare(arcs, flat, tolerance, findings):
         if key not in flat["outputs"]:
             findings.append(f"{where}: the view has an arc, the netlist no such path")
             continue
-        # A timer adds the view's pin capacitance, the internal net, to the
-        # external load before it reads the table.
+        # The late arcs are the view's and the early ones its early twin's.
+        # A timer adds the pin's capacitance to the external load before it
+        # reads the table.
+        if key not in early_outputs:
+            findings.append(f"{where}: the early twin has no arc")
+            continue
         loads, values = view_outputs[key]
+        early_loads, early_values = early_outputs[key]
         for load, late, early in flat["outputs"][key]:
             view = interpolate(loads, values, load + arcs["capacitance"][pin])
             judge(f"output late, {load:g} fF", view, late, f"{where} at {load:g} fF, late")
+            view = interpolate(early_loads, early_values, load + early_arcs["capacitance"][pin])
             judge(f"output early, {load:g} fF", view, early, f"{where} at {load:g} fF, early")
 
     for (pin, edge, side), value in sorted(arcs["trees"].items()):
@@ -307,7 +326,8 @@ def compare(arcs, flat, tolerance, findings):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--liberty", required=True, help="the view, with the late clock-to-output")
+    parser.add_argument("--early-liberty", required=True, help="its early twin")
     parser.add_argument("--flat", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--report")
@@ -315,14 +335,16 @@ def main():
 
     findings = []
     try:
-        for path in (args.liberty, args.flat):
+        for path in (args.liberty, args.early_liberty, args.flat):
             if not Path(path).is_file():
                 raise Unreadable(f"no file {path}")
         cell, arcs = view_arcs(read_liberty(args.liberty), args.liberty)
+        early_cell, early_arcs = view_arcs(read_liberty(args.early_liberty), args.early_liberty)
         flat = read_flat(args.flat)
-        if cell != flat["design"]:
-            raise Unreadable(f"the view is of {cell}, the netlist of {flat['design']}")
-        tallies, supplies = compare(arcs, flat, args.tolerance, findings)
+        if cell != flat["design"] or early_cell != cell:
+            raise Unreadable(f"the view is of {cell}, its early twin of {early_cell}, "
+                             f"the netlist of {flat['design']}")
+        tallies, supplies = compare(arcs, early_arcs, flat, args.tolerance, findings)
     except Unreadable as error:
         print(f"view_arcs: FAIL: {error}")
         return 1
@@ -330,7 +352,8 @@ def main():
     verdict = "FAIL" if findings else "PASS"
     summary = f"view_arcs: {verdict}: {args.liberty}, {len(findings)} arcs off by more than " \
               f"{args.tolerance} ps or unmatched"
-    lines = [f"Timing view {args.liberty} against flat timing {args.flat}", "",
+    lines = [f"Timing view {args.liberty} and its early twin {args.early_liberty}",
+             f"against flat timing {args.flat}", "",
              f"  {'arc':<24} {'compared':>8} {'over':>5} {'worst view - flat (ps)':>23}  where"]
     for tally in tallies.values():
         lines.append(f"  {tally.title:<24} {tally.count:>8} {tally.over:>5} {tally.worst:>23.3f}  {tally.where}")
@@ -342,7 +365,7 @@ def main():
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(args.report).write_text("\n".join(lines))
-    print("\n".join(lines[2:2 + len(tallies) + 1]))
+    print("\n".join(lines[3:3 + len(tallies) + 1]))
     for finding in findings[:10]:
         print(f"view_arcs: {finding}")
     if len(findings) > 10:

@@ -168,10 +168,22 @@ view_arcs() {
     ARC_OUT="$SCRATCH/swl_block_flat.txt" \
     sta -no_init -no_splash -exit scripts/view_arcs.tcl \
   && python3 scripts/view_arcs.py --liberty "$SCRATCH/swl_block_slow.lib" \
+    --early-liberty "${1:-$SCRATCH/swl_block_slow.lib}" \
     --flat "$SCRATCH/swl_block_flat.txt" --tolerance 2.0
 }
 
 expect view_driving_cell "setup lkp_valid rise to core_clk rise: view" view_arcs
+
+# An early twin whose first input check differs from the view's
+python3 - "$SCRATCH/swl_block_slow.lib" "$SCRATCH/twin_other_check.lib" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r'(rise_constraint\(scalar\)\s*\{\s*values\(")([-0-9.]+)', text)
+text = text[:match.start(2)] + f"{float(match.group(2)) + 5.0:.5f}" + text[match.end(2):]
+open(sys.argv[2], "w").write(text)
+PY
+expect view_twin_other_check "the early twin differs from the view in its checks" \
+  view_arcs "$SCRATCH/twin_other_check.lib"
 
 # View constraints without the transition limit that the input arcs need
 grep -v '^set_max_transition' $VIEW/swl_block.sdc > "$SCRATCH/no_limit.sdc"
