@@ -31,6 +31,8 @@ top_run = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' run \
 
 TOP_SETTINGS   := flow/common/asap7.mk flow/top/config.mk flow/top/sources.mk \
                   flow/top/top.mk flow/part/config.mk
+# Every stage that times or repairs the top reads the partition's views,
+# so its stamp lists them.
 TOP_VIEW_FILES := $(PART_VIEWS)/swl_part.lef $(PART_VIEWS)/swl_part_slow.lib \
                   $(PART_VIEWS)/swl_part_fast.lib
 TOP_FLOORPLAN  := flow/common/place_pins.tcl flow/top/pin_order \
@@ -113,7 +115,7 @@ top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_STAMPS)/place.stamp: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
 	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(TOP_SETTINGS) \
-	  flow/common/place_repair.tcl
+	  flow/common/place_repair.tcl $(TOP_VIEW_FILES)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.stamp
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
@@ -173,7 +175,7 @@ $(TOP_STAMPS)/route.stamp: FORCE $(TOP_RESULTS)/4_cts.odb
 	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  --setting "TOP_MODE_HOLD_MARGIN=$(TOP_MODE_HOLD_MARGIN)" \
 	  --setting "TOP_MODE_FROM_shift=$(TOP_MODE_FROM_shift)" \
-	  $(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_MODE_FILES)
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_MODE_FILES) $(TOP_VIEW_FILES)
 
 # Global routing repairs slew, setup and hold on its own parasitics before
 # the detailed route. With the gated branches balanced in the tree stage,
@@ -240,7 +242,8 @@ TOP_ECO_FILES := $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb gds spef v sdc)
 
 $(TOP_STAMPS)/eco.stamp: FORCE $(TOP_RESULTS)/6_final.gds
 	@$(STAMP) $@ --setting "$(TOP_ECO_SETTINGS)" $(TOP_RESULTS)/6_final.odb \
-	  $(TOP_RESULTS)/6_final.spef $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco_apply.tcl
+	  $(TOP_RESULTS)/6_final.spef $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco_apply.tcl \
+	  $(TOP_VIEW_FILES)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.stamp
 	@mkdir -p $(TOP_ECO_RESULTS)
