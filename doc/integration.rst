@@ -110,7 +110,7 @@ AXI4-Lite slave     s_axi_aw*, s_axi_w*, s_axi_b*,        South  axi_clk   900 p
 AXI reset           axi_rst_n in                          South  axi_clk   900 ps                1070 ps
 Scan, shift mode    scan_en, scan_in[7:0] in,             South  core_clk  4000 ps    4000 ps    5970 ps
                     scan_out[7:0] out
-Scan, at speed      scan_in[7:0] in                       South  core_clk  400 ps                570 ps
+Scan, at speed      scan_in[7:0] in, scan_out[7:0] out    South  core_clk  400 ps     400 ps     570 ps
 ==================  ====================================  =====  ========  =========  =========  ==========
 
 Every input is taken as driven by BUFx4_ASAP7_75t_R, and every output
@@ -119,8 +119,8 @@ or from a register near the pin, and req_ready and res_valid are driven
 from registers. The AXI ports keep their 900 ps in shift mode, and the
 request and result ports their 650 ps. scan_en is held at 0 by case
 analysis in func and capture, and must be 0 in functional operation.
-In func and capture mode scan_out keeps its hold check but not its
-setup check, since the tester reads the chains only while it shifts.
+In func and capture mode scan_in and scan_out are timed at the core
+rate against 400 ps each.
 
 The valid and ready rules of both streaming interfaces, the AXI4-Lite
 access rules and the register map are those of the Ishim-SWL interface
@@ -315,10 +315,19 @@ GDS                    Routed top of R20 with the routed partition of R18 merged
 LEF                    Abstract of the routed top, with the signal pins of section 8
                        and the M9 supply pins of section 5.1
 Liberty SS, TT, FF     Timing model of the top at each corner, written from the
-                       routed database and its parasitics. Arcs through the SRAMs
+                       routed database and its parasitics, one corner a session.
+                       Input checks are timed with the 5% derates, setup at the
+                       100 ps input edge that every data pin carries as its limit
+                       and hold at an ideal edge. Clock-to-output tables give the
+                       late arrival and the pin slew at each external load of the
+                       table, so the output pins carry no capacitance. The clock
+                       pins' tree arcs give the insertion delay to the registers,
+                       the partitions' own trees included. Arcs through the SRAMs
                        rest on their typical-only model with a 10% derate, so they
-                       are estimates. The output arcs differ from flat timing
-                       (section 9)
+                       are estimates
+Liberty, early twins   swl_top_<corner>_early.lib: the same model with the early
+                       clock-to-output, for hold. OpenSTA reads the pair as
+                       ``read_liberty -min`` (twin) and ``read_liberty -max`` (view)
 Netlist                Final Verilog of the top and of the partition
 SPEF                   Extracted parasitics of the routed top at SS, TT and FF, which
                        are the same, because the kit has one set of RC rules

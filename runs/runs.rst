@@ -41,6 +41,7 @@ R19   swl_top     3       routed        +2.0   0.0       -42.7      0         0 
 R20   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0    26,646 placed, signed off
 R21   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, release, = R18
 R21   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0    26,646 placed, release, = R20
+R22   swl_top     3       routed, Vt    +10.2  0.0       +3.0       0         0    26,610 placed, timed views
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records

@@ -21,15 +21,15 @@ swl_top,bench_peak_end_ns,8154.5
 swl_top,bench_peak_start_ns,7468.5
 swl_top,bench_refused_inserts,47
 swl_top,bench_requests_per_cycle,1
-swl_top,cell_area_um2,3652.1
+swl_top,cell_area_um2,3652.68
 swl_top,core_area_um2,90303.4
 swl_top,die_area_um2,91686.2
 swl_top,excepted_endpoints,0
 swl_top,exceptions,2
-swl_top,hold_slack_ns,0.007139
+swl_top,hold_slack_ns,0.003048
 swl_top,period_ns,1
-swl_top,power_mw,151.038
-swl_top,setup_slack_ns,0.010938
+swl_top,power_mw,151.026
+swl_top,setup_slack_ns,0.010195
 swl_top,synth_cells,16697
 swl_top,timed_endpoints,27324
-swl_top,wire_length_um,230534
+swl_top,wire_length_um,232185
