@@ -21,14 +21,13 @@ specification.
 
 Every figure below names the run that gave it. The partition is run R18
 after its repair on the routed database (flow of commit fbbaad6), and
-the top is run R20 after its repair on the routed database (flows of
-commits ceb9d41 and f70aecb), routed on the views of R18. Sign-off
-passes both. Section 9 lists what is still open.
+the top is run R22 after its repair on the routed database (flow of
+commit 6c16c41), routed on the views of R18. Sign-off passes both. Section 9 lists what is still open.
 
 .. figure:: pictures/layout.png
    :width: 100%
 
-   Routed top of run R20, with the routed partition of run R18 placed at
+   Routed top of run R22, with the routed partition of run R18 placed at
    each of u_part0 to u_part3. Standard cells are coloured by the unit
    of the registers that they connect to, and the ports are drawn
    outside the die in the colour of the unit behind them (request blue,
@@ -67,19 +66,20 @@ chip's registers that launch into the block's inputs and capture its
 outputs must therefore see their clock edge at the same time as the
 block's port registers, that is one insertion delay after the block's
 clock pin, or the difference must be taken off the budgets. The
-insertion delays of run R20, from the clock figures of its sign-off
+insertion delays of run R22, from the clock figures of its sign-off
 run, are given in the following table. Sign-off reads the largest
-distance of one port register from its clock's mean as 31.8 ps.
+distance of one port register from its clock's mean as 15.6 ps in func
+and capture and 19.6 ps in shift.
 
 ==========  ======  ==========  ==============
 Clock       Corner  Mean (ps)   Port registers
 ==========  ======  ==========  ==============
-core_clk    SS      531.7       133
-core_clk    TT      403.0       133
-core_clk    FF      330.9       133
-axi_clk     SS      552.4       86
-axi_clk     TT      416.0       86
-axi_clk     FF      339.5       86
+core_clk    SS      548.4       133
+core_clk    TT      415.5       133
+core_clk    FF      340.9       133
+axi_clk     SS      567.7       86
+axi_clk     TT      427.6       86
+axi_clk     FF      349.0       86
 ==========  ======  ==========  ==============
 
 Sign-off holds the spread to 5% of the period, 50 ps on core_clk and
@@ -220,7 +220,7 @@ during a bucket-map rebuild, from FIGURE peak_start_ns to FIGURE
 peak_end_ns (7468.5 to 8154.5 ns). Sign-off computes the power of each
 level in that window from the activity of the workload on the final
 netlist, at the typical corner and in func mode, and runs static IR on
-the routed database. The block draws 151.0 mW in the window (run R20),
+the routed database. The block draws 151.0 mW in the window (run R22),
 of which each partition counts with the 34.75 mW of its own run (R18).
 The SRAMs are charged 3.5 mW per 256x64 macro and 2.0 mW per 256x32
 macro, which are estimates, because the kit's SRAMs have a typical-only
@@ -229,7 +229,7 @@ model. Every power and IR figure below is therefore an estimate.
 The limit is a static drop of 3% per rail at 1.25 times the peak power,
 summed over the top (bumps to partition pins) and the partition (pins
 to cells). ``make ir-at-peak`` reports that sum for each partition
-instance and for the top's own cells. Its report on runs R18 and R20
+instance and for the top's own cells. Its report on runs R18 and R22
 reads as follows.
 
 .. include:: pictures/ir_at_peak.txt
@@ -244,7 +244,7 @@ the partition's own drop, as the report sums them.
    :width: 80%
 
    Drop at 1.25 times the peak power over the whole block, VDD above and
-   VSS below, from the sign-off IR runs of R20 (top) and R18
+   VSS below, from the sign-off IR runs of R22 (top) and R18
    (partition).
 
 .. figure:: pictures/ir_partition.png
@@ -294,7 +294,7 @@ scan_in[6] to scan_out[6]   u_part3    0, 1
 scan_in[7] to scan_out[7]   u_part3    2, 3
 ==========================  =========  ================
 
-The chains hold 1,325 to 1,741 flops each on runs R18 and R20, and the
+The chains hold 1,325 to 1,741 flops each on runs R18 and R22, and the
 project's scan shift simulation shifts a pattern through every one of
 them on the final netlists.
 
@@ -308,7 +308,7 @@ rests on.
 =====================  ===============================================================
 View                   Content and basis
 =====================  ===============================================================
-GDS                    Routed top of R20 with the routed partition of R18 merged at
+GDS                    Routed top of R22 with the routed partition of R18 merged at
                        each instance. The SRAM cells are empty, because the kit's
                        SRAMs have only an abstract (LEF) and a typical Liberty, so
                        the chip must supply their layout
@@ -337,10 +337,25 @@ Pin order              flow/top/pin_order and flow/part/pin_order, which the
                        floorplans read (section 8)
 =====================  ===============================================================
 
-The partition's views and sign-off read the partition after its repair
-on the routed database (``make part-eco``), and the top's read the top
-as routed. The
-mode SDCs of the top (``flow/top/sdc``) place their port delays with
+The views and sign-off of each level read it after its repair on the
+routed database (``make part-eco``, ``make top-eco``). The partition's
+views are written in the same way and also have early twins.
+``make handoff`` compares every arc of each view and of its twin with
+flat timing of the delivered netlist and SPEF at the same corner, with
+a tolerance of 2 ps: input checks, insertion delays, and clock to
+output at 4, 23.04 and 92.16 fF. On runs R18 and R22 every arc of both
+levels lies within 0.11 ps at SS, TT and FF. The last two loads are
+points of the views' own tables, where the check compares two timings
+of the same paths in separate sessions; at 4 fF the view is
+interpolated.
+
+The top's sign-off reads the partition's late view at every corner, so
+the hold of paths out of a partition rests on flat timing of both
+levels, which passes on R18 and R22 (hold +3 ps at FF, setup +5 ps at
+SS). A chip that times the block from its views reads both files of a
+corner, the twin for early paths.
+
+The mode SDCs of the top (``flow/top/sdc``) place their port delays with
 the procedure ``at_mean_arrival`` of the sign-off installation, which
 takes the register nearest the mean arrival of section 2.2 on the
 routed layout as the reference. A chip flow that reads these SDCs
@@ -360,7 +375,7 @@ north and south pins west to east. A bus is placed from bit 0 upwards.
 -------
 
 The ports of ``swl_top`` are placed as given in the following table
-(run R20). The south pins are kept to the strip's stretch of the south
+(run R22). The south pins are kept to the strip's stretch of the south
 edge, from x = 1.08 to 74.68 um.
 
 =====  =================  ==================================================  ====  =====  ====================
@@ -410,20 +425,11 @@ the following table, each with its figure and the run that gave it.
 ===========================  ==========================================================  =========
 Item                         Figure                                                      Run
 ===========================  ==========================================================  =========
-View output arcs             one clock-to-output for early and late: the partition's     R18, R20
-                             early arcs up to 19.1 ps late at SS, the top's output
-                             arcs up to 7 ps short at 4 fF and 164 ps short at 92 fF
-View input arcs of the top   ten setup arcs to axi_clk differ from flat timing by one    R20
-                             core period, and the falling edge's late insertion delay
-                             by 189 to 288 ps
 SRAM layout and power        SRAM cells empty in the GDS, SRAM power and timing are      all
                              estimates from a typical-only model
-Bump map                     IR rests on the bump array of section 5.2                   R20
-Refused inserts              47 of about 686 first-sight keys in the peak window, which  R20
+Bump map                     IR rests on the bump array of section 5.2                   R22
+Refused inserts              47 of about 686 first-sight keys in the peak window, which  R22
                              no goal bounds
+Hold margin of the top       +3.0 ps at FF in sign-off, +3 ps in flat timing; the top's  R22
+                             sign-off reads the partition's late view at every corner
 ===========================  ==========================================================  =========
-
-Until the view arcs match, hold at the block's outputs should be checked
-by flat timing of the chip with the delivered netlists and SPEF, which
-the project's own flat timing does for the block (it passes on R18 and
-R20, hold +5 ps at FF).

@@ -841,19 +841,19 @@ measured again, so that they stay within the 30 ps that section 5.2
 needs after detailed routing. The clock pins of the two map macros are
 hung on the register tree after it is built.
 
-The insertion delays of run R20 after its repair on the routed database
+The insertion delays of run R22 after its repair on the routed database
 (extracted, flow constraints) are given in the following table.
 
 =============================================  ==============  ==============
 Level                                          SS (ps)         FF (ps)
 =============================================  ==============  ==============
-core_clk pin to the partition clock pins       314.7 to 336.0  189.4 to 207.2
+core_clk pin to the partition clock pins       322.7 to 340.4  193.2 to 220.1
 Partition clock pin to its registers (view)    211.1           135.3
-core_clk pin to the strip registers, mean      531.7           330.9
-Strip register skew                            45.7            37.4
-Partition registers against the strip mean     -5.8 to +15.5   -6.2 to +11.6
-Map macro clock pins against the strip mean    -3.8, +12.9     -1.5, +14.4
-axi_clk pin to its registers, mean             552.4           339.5
+core_clk pin to the strip registers, mean      548.4           340.9
+Strip register skew                            33.2            23.3
+Partition registers against the strip mean     -14.6 to +3.1   -12.4 to +14.5
+Map macro clock pins against the strip mean    +2.4, +10.9     +4.5, +12.1
+axi_clk pin to its registers, mean             567.7           349.0
 =============================================  ==============  ==============
 
 The axi_clk tree is built to the same latency as the core tree at the
@@ -1869,16 +1869,18 @@ table.
      - No error (section 9.3)
    * - Project checks
      - Floorplan, four-state reset, SLVT share, scan shift simulation,
-       uncontended latency, clock report, flat timing and IR at 1.25
-       times peak power, each run once on a bad input that fails
-       (make own-checks-bad, scan-shift-sim-bad, latency-check-bad)
+       uncontended latency, clock report, flat timing, IR at 1.25
+       times peak power and the hand-off checks (delivered files, LEF
+       against layout, view arcs against flat timing), each run once on
+       a bad input that fails (make own-checks-bad, scan-shift-sim-bad,
+       latency-check-bad). All pass on runs R18 and R22
    * - Early sign-off check
      - swl_part passes lock, sdc, constrained and exceptions in every
        mode. swl_top passes them on its synthesized netlist with the
        placed partition's views
    * - Sign-off, swl_part
-     - Whole run on the routed layout of run R12. Setup and hold at the
-       macro read and write paths and the clock slew at TT fail
-       (signoff/pending)
+     - SIGNOFF PASS on run R18 after its Vt repair (sign-off of commit
+       6c16c41)
    * - Sign-off, swl_top
-     - Whole run on the routed layout of run R13 (signoff/pending)
+     - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
+       6c16c41)

@@ -13,7 +13,7 @@ instances of one hardened table partition (`swl_part`: three ways of two
 
 ![Top floorplan](doc/pictures/layout.png)
 
-The picture shows the routed top of run R20 (428.22 x 214.11 um) with the
+The picture shows the routed top of run R22 (428.22 x 214.11 um) with the
 routed partition of run R18 placed at each of its four instances. The
 strip along the west edge holds the top's own logic and the two map
 macros. The request and result pins are on the west edge, and the AXI,
@@ -25,51 +25,56 @@ and east edges around the hazard slots.
 
 ## Status
 
-Both levels are signed off. `signoff` gives SIGNOFF PASS on the table
-partition `swl_part` (run R18 after its Vt repair on the routed
-database) and on the top `swl_top` (run R20, built on the final
-partition views and repaired by Vt swaps on its routed database). The
-release run R21, a `make signoff` from a clean checkout, rebuilt both
-levels to the same netlists and Vt swaps and gave SIGNOFF PASS at both
-levels on release commit a0ff9bf, with every own check passing except
-the hand-off view-arc check (open items below), so `make signoff` as a
-whole still exits with a failed step.
+Both levels are signed off, and every own check and every hand-off check
+passes. `signoff` gives SIGNOFF PASS on the table partition `swl_part`
+(run R18 after its Vt repair on the routed database) and on the top
+`swl_top` (run R22, built on the partition views with timed output arcs
+and repaired by Vt swaps on its routed database). `make handoff` passes
+at both levels: the delivered files are those that sign-off judged, the
+LEF matches the layout, and every arc of each timing view and its early
+twin lies within 0.11 ps of flat timing (2 ps allowed).
+
+Release 1.0 (commit a0ff9bf, clean-checkout run R21) was made on the
+top of run R20, whose hand-off views failed the view-arc check. The
+views were then written again with timed output arcs, and the top was
+rebuilt on them as R22. The clean-checkout run of the present commit is
+given in the release section.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The partition figures come from run R18 (flow of
-commit bfe33cc, from R15's build of commit 4183690) with its sign-off on
-commit fbbaad6. The top figures come from run R20 (flow of commit
-ceb9d41 on R18's views, its repair stage of commit f70aecb) with its
-sign-off on commit f70aecb. The own checks ran on R18 and R20 at the
-same commit. The release run R21 (commit a0ff9bf) gave the same figures
-for every sign-off and own-check row of the table.
+commit bfe33cc, from R15's build of commit 4183690), whose database
+release run R21 rebuilt from a clean checkout; its sign-off was run
+again on commit 6c16c41 with the same figures. The top figures come from
+run R22 (flow of commit 6c16c41) with its sign-off on commit 6c16c41.
+The own checks and `make handoff` ran on R18 and R22 at commit 6c16c41.
 
 The targets are compared with the measured figures in the following
 table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R18 with Vt repair, sign-off of fbbaad6 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R20 with Vt repair, sign-off of f70aecb |
-| Throughput | 1.0 request a cycle | 1.0000 | R20 sign-off bench (f70aecb) |
-| Latency, request pin to result pin | at most 16 cycles | 12 | R20 sign-off bench (f70aecb), `make latency-check` (f70aecb) |
-| Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R20 sign-off (f70aecb) |
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | +5.2 ps | R18 sign-off (fbbaad6) |
-| Hold, partition | >= 0 | +5.3 ps at FF | R18 sign-off (fbbaad6) |
-| Setup at SS, top | WNS >= 0 | +10.9 ps | R20 sign-off (f70aecb) |
-| Hold, top | >= 0 | +7.1 ps at FF | R20 sign-off (f70aecb) |
-| Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 22.8 ps top | R18 (fbbaad6), R20 (f70aecb) sign-off |
-| Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R20 sign-off (f70aecb) |
-| Partitions against the strip's registers | within 30 ps | +15.5 ps at SS, +11.6 ps at FF (pass) | R20, `make clock-report` (f70aecb) |
-| Flat timing, both levels | >= 0 | setup +0.005 ns at SS, hold +0.005 ns at FF (pass) | R18 and R20, `make flat-timing` (f70aecb) |
-| SLVT share | at most 28% | 13.4% partition, 8.4% top | R18, R20, `scripts/vt_share.py` (f70aecb) |
-| Static IR, partition share | 0.5% | 0.40% | R18 sign-off (fbbaad6) |
-| Static IR, top share | 1.9% | 0.99% | R20 sign-off (f70aecb) |
-| IR at 1.25 times peak, per rail | 3% | VDD 1.534% (u_part3), VSS 1.738% (u_part1) | R18 and R20, `make ir-at-peak` (f70aecb) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R18 with Vt repair, sign-off of 6c16c41 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R22 with Vt repair, sign-off of 6c16c41 |
+| Throughput | 1.0 request a cycle | 1.0000 | R22 sign-off bench (6c16c41) |
+| Latency, request pin to result pin | at most 16 cycles | 12 | R22 sign-off bench (6c16c41), `make latency-check` (6c16c41) |
+| Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R22 sign-off (6c16c41) |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | +5.2 ps | R18 sign-off (6c16c41) |
+| Hold, partition | >= 0 | +5.3 ps at FF | R18 sign-off (6c16c41) |
+| Setup at SS, top | WNS >= 0 | +10.2 ps | R22 sign-off (6c16c41) |
+| Hold, top | >= 0 | +3.0 ps at FF | R22 sign-off (6c16c41) |
+| Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 24.1 ps top | R18, R22 sign-off (6c16c41) |
+| Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R22 sign-off (6c16c41) |
+| Partitions against the strip's registers | within 30 ps | -14.6 to +3.1 ps at SS, -12.4 to +14.5 ps at FF (pass) | R22, `make clock-report` (6c16c41) |
+| Flat timing, both levels | >= 0 | setup +0.005 ns at SS, hold +0.003 ns at FF (pass) | R18 and R22, `make flat-timing` (6c16c41) |
+| Hand-off views against flat timing | within 2 ps | within 0.11 ps, both levels, SS, TT, FF (pass) | R18 and R22, `make handoff` (6c16c41) |
+| SLVT share | at most 28% | 13.4% partition, 8.5% top | R18, R22, `scripts/vt_share.py` (6c16c41) |
+| Static IR, partition share | 0.5% | 0.40% | R18 sign-off (6c16c41) |
+| Static IR, top share | 1.9% | 0.99% | R22 sign-off (6c16c41) |
+| IR at 1.25 times peak, per rail | 3% | VDD 1.534% (u_part3), VSS 1.738% (u_part1) | R18 and R22, `make ir-at-peak` (6c16c41) |
 | Partition utilization at floorplan | 52 +- 2% | 52.0% | CI floorplan check of fbbaad6 |
 | Partition cells | about 26,000 planned | 30,882 synthesized, 40,578 placed | R18 (flow bfe33cc, repair fbbaad6) |
-| Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,646 placed | R20 (flow ceb9d41, repair f70aecb) |
-| Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R18 sign-off (fbbaad6) |
+| Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,610 placed | R22 (flow 6c16c41) |
+| Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R18 sign-off (6c16c41) |
 
 ## RTL freeze
 
@@ -104,12 +109,12 @@ Closed:
   (`make mutant-proofs`, specification section 9.1.4).
 * Constraints for the func, capture and shift modes at both levels. The
   top times scan_out at the core rate in func and capture too, where the
-  chains meet the 400 ps output budget (+11.1 ps at SS on R20), so the
+  chains meet the 400 ps output budget (+16.0 ps at SS on R22), so the
   top's sign-off constraints carry no false or multicycle path. The
   flow's own constraints give the scan_en paths ten core cycles, the
   shift period, and sign-off's shift mode times the same paths at that
-  period without an exception (shift setup passes, +4.46 ns at SS on
-  R20).
+  period without an exception (shift setup passes, +4.42 ns at SS on
+  R22).
 * The table partition is signed off (run R18 after its repair on the
   routed database): SIGNOFF PASS with setup +5.2 ps at SS, hold +5.3 ps
   at FF, clock-pin slew 46.5 ps at TT and IR 0.40%. Its SRAMs are
@@ -117,52 +122,57 @@ Closed:
   and standing on an M5 strap pair, the flow holds data transitions to
   100 ps, and the last 14.4 ps of setup were closed by 209 Vt swaps on
   the routed database, which route nothing again (`make part-eco`).
-* The top is signed off (run R20 after its repair on the routed
-  database): SIGNOFF PASS with setup +10.9 ps at SS, hold +7.1 ps at FF,
-  clock-pin slew 22.8 ps at TT, IR 0.99%, no drc violation, and lvs
+* The top is signed off (run R22 after its repair on the routed
+  database): SIGNOFF PASS with setup +10.2 ps at SS, hold +3.0 ps at FF,
+  clock-pin slew 24.1 ps at TT, IR 0.99%, no drc violation, and lvs
   passing as sign-off traces it (ASAP7 has no LVS deck). Its flow
   fences its own cells in the strip, buffers the two-row nets at the
   channel mouths, builds a clock trunk to the partition pins, balances
   the partitions again on the global routes, repairs hold under every
   mode with a delay chain where the resizer stops, and holds the
-  partition pins to 70 ps in its own copies of the views. Nine Vt swaps
-  on the routed database closed the last 2.5 ps of setup (`make
-  top-eco`, which `make top` now runs).
+  partition pins to 70 ps in its own copies of the views. Thirty Vt
+  swaps on the routed database closed the last 16.8 ps of setup (`make
+  top-eco`, which `make top` runs).
 * The partition views carry the 100 ps input limit and take their setup
   checks at that edge with the derates, so flat timing no longer finds
   the configuration bus 116 ps short (R12/R13). Flat timing reads the
   constraints that the top's sign-off resolved, so both count the port
   budgets from the same register, and it passes in every mode at SS and
-  FF on R18 and R20 (setup +5 ps, hold +5 ps, both inside a partition).
+  FF on R18 and R22 (setup +5 ps inside a partition, hold +3 ps in the
+  top).
+* Timing views of both levels: each output is timed at every load of
+  the table, early and late, with the late values in the view and the
+  early ones in an early twin (`<view>_early.lib`, read with
+  `read_liberty -min`); input checks are kept for each clock; the clock
+  pins' tree arcs carry the partitions' internal latency. The views
+  that write_timing_model gives alone had early arcs up to 19.1 ps late,
+  late arcs up to 164 ps short at 92 fF, cross-clock setup arcs one core
+  period off and tree arcs up to 288 ps short (R18 and R20). Every stage
+  of the top that times it lists the views among its stamp's inputs.
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
-  15 cases), on R18 and R20: scan shift simulation through every
-  chain, uncontended latency (12 cycles), SLVT share (13.4% and 8.4%),
-  clock report (partitions +15.5 ps at SS and +11.6 ps at FF from the
-  strip's registers, against 30 ps), flat timing, IR at 1.25 times the
-  peak-window power (worst 1.738% on VSS at u_part1, against 3%) and the
-  four-state reset check.
-* `make handoff` writes the GDS, LEF, Liberty per corner, netlist, SPEF,
-  mode SDCs and pin order of both levels into `build/handoff`. The
-  delivered files are those that sign-off judged and the LEF matches the
-  layout at both levels (R18 and R20).
+  16 cases), on R18 and R22: scan shift simulation through every
+  chain, uncontended latency (12 cycles), SLVT share (13.4% and 8.5%),
+  clock report (partitions -14.6 to +3.1 ps at SS and -12.4 to +14.5 ps
+  at FF from the strip's registers, against 30 ps), flat timing, IR at
+  1.25 times the peak-window power (worst 1.738% on VSS at u_part1,
+  against 3%) and the four-state reset check.
+* `make handoff` writes the GDS, LEF, Liberty and its early twin per
+  corner, netlist, SPEF, mode SDCs and pin order of both levels into
+  `build/handoff`, and passes every check on R18 and R22: the delivered
+  files are those that sign-off judged, the LEF matches the layout, and
+  every view arc lies within 0.11 ps of flat timing of the delivered
+  netlist and SPEF (2 ps allowed).
 
-Open, each with its figures in `signoff/pending` or the run records:
+Open, each with its figures in the run records:
 
-* `make handoff`: the view-arc check fails. Every input check of the
-  partition's views now equals flat timing, but the output arcs of
-  write_timing_model carry one clock-to-output for early and late, so
-  the partition's early arcs are up to 19.1 ps late at SS (9.6 ps at
-  FF), and at a 92 fF load the late arcs are 10.8 ps short. The top's
-  views differ more: their output arcs leave out up to 164 ps of the
-  path at 92 fF (scan_out[5] across the die, 7 ps at 4 fF), ten setup
-  arcs from core_rst_n, scan_en and scan_in to axi_clk differ by one
-  core period, and the late insertion delay of the falling edge differs
-  by 189 to 288 ps (view_arcs in `signoff/pending`). Hold across the
-  partition boundary rests on flat timing, which passes.
 * The full repair on the routed database (hold buffers and sizing)
   stopped on R18 with 515 routing violations after its second round; it
   closed R12 (run R16, 85 minutes). Both levels' repair stages run the
   Vt-only path.
+* The top's hold margin is +3.0 ps at FF (R22), against +7.1 ps on R20.
+  The top's sign-off reads the partition's late view at every corner,
+  so the hold of paths out of a partition is judged by flat timing of
+  both levels (+3 ps at FF), not by sign-off with the early twins.
 * Partition mutants 15, 22 and 24 survive. Each changes only the order of
   table work or the timing of gap bubbles, which the interface
   specification leaves free, and every rule of the interface holds on
