@@ -42,6 +42,8 @@ R20   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0 
 R21   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, release, = R18
 R21   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0    26,646 placed, release, = R20
 R22   swl_top     3       routed, Vt    +10.2  0.0       +3.0       0         0    26,610 placed, timed views
+R23   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, release, = R18
+R23   swl_top     3       routed, Vt    +10.2  0.0       +3.0       0         0    26,610 placed, release, = R22
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -50,4 +52,5 @@ R22   swl_top     3       routed, Vt    +10.2  0.0       +3.0       0         0 
 Each run of the table has a record in this folder, named after its run
 number, with the tool's lines, the diagnosis and the fix that followed.
 The release run R21, a ``make signoff`` from a clean checkout, is
-recorded in release_1_0.rst.
+recorded in release_1_0.rst, and the release run R23 of release 1.1 in
+release_1_1.rst.

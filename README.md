@@ -47,6 +47,8 @@ release run R21 rebuilt from a clean checkout; its sign-off was run
 again on commit 6c16c41 with the same figures. The top figures come from
 run R22 (flow of commit 6c16c41) with its sign-off on commit 6c16c41.
 The own checks and `make handoff` ran on R18 and R22 at commit 6c16c41.
+The release run R23 (commit ba6f072) rebuilt both databases equal by
+checksum and gave the same sign-off figures.
 
 The targets are compared with the measured figures in the following
 table.
@@ -187,13 +189,25 @@ Open, each with its figures in the run records:
   (review case C1); no goal bounds it.
 * The partitions' constant evt_age bits are listed as a static crossing,
   which sign-off takes on the reason alone.
-* CI takes 26 to 28 minutes against the 20 it aims at, because the
+* CI takes 26 to 36 minutes against the 20 it aims at, because the
   partition's placement repair works to the 100 ps transition target.
+
+## Release 1.1
+
+Release 1.1 is commit ba6f072. It carries the timing views with timed
+output arcs and early twins, and the top rebuilt on them (R22), with
+the partition of release 1.0. The release run R23 rebuilt both levels
+from a clean clone, equal by checksum to R18 and R22, and `signoff run
+--release` gave SIGNOFF PASS on both in that clone (29 and 30 groups).
+`make signoff` as a whole was not run there; its own-check steps ran on
+R18 and R22 at commit 6c16c41 on equal databases and all passed. The
+release record is `runs/release_1_1.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit a0ff9bf. It delivers the signed-off table
-partition and the signed-off top, with the open items above. The
+Release 1.0 is commit a0ff9bf. It delivered the signed-off table
+partition and the signed-off top of run R20, with the open items of its
+record; its views failed the view-arc check, which release 1.1 mends. The
 release run R21 rebuilt both from a clean clone: the partition on
 eight threads (equal to R18 after its repair) and the top on six
 (equal to R20 after its repair), and `make signoff` on a0ff9bf gave
@@ -229,11 +243,13 @@ module. `make model` also needs Debian's `rumur`.
 | `make picture` | `doc/pictures`: the routed top, one partition and the drop maps of the last `make ir-at-peak` |
 | `signoff run signoff/swl_top.toml` | Sign-off of the top |
 
-`bash .ci/run` on a clean clone of commit ffb20ee, with HOME unset,
-passed all 14 steps in 27.7 minutes on eight threads, on a machine shared
-with the release run. That is over the 20 minutes that CI aims at: the
-partition through placement takes 16 minutes since the flow holds data
-transitions to 100 ps. The later commits do not change what CI runs.
+`bash .ci/run` on a clean clone of commit ba6f072, with HOME unset,
+passed all 14 steps in 35.7 minutes on eight threads, on a machine shared
+with the release run R23 (part-place alone took 20 minutes). That is
+over the 20 minutes that CI aims at: the partition through placement
+takes 16 minutes or more since the flow holds data transitions to
+100 ps, and the views of `make part-abstract` now time each output at
+seven loads (121 s for the three corners).
 
 `build/` may be a link to a cache folder. `make` rebuilds every result
 from the committed files, and a stage is redone when the content of its
