@@ -22,7 +22,8 @@ specification.
 Every figure below names the run that gave it. The partition is run R18
 after its repair on the routed database (flow of commit fbbaad6), and
 the top is run R22 after its repair on the routed database (flow of
-commit 6c16c41), routed on the views of R18. Sign-off passes both. Section 9 lists what is still open.
+commit 6c16c41), routed on the views of R18. Sign-off passes both.
+Section 9 lists what is still open.
 
 .. figure:: pictures/layout.png
    :width: 100%
