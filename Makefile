@@ -10,6 +10,8 @@ SHELL         := /bin/bash
 MAKEFLAGS     += --no-builtin-rules
 
 FLOW_HOME ?= /opt/orfs/flow
+# Threads of sign-off and the checks. Each level's flow pins its own count
+# (PART_CORES, TOP_CORES), so that a rebuild gives the released databases.
 NUM_CORES ?= 8
 BUILD     ?= build
 

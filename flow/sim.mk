@@ -4,7 +4,7 @@
 
 SCAN_SHIFT     := $(PYTHON) scripts/scan_shift_sim.py
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
-PART_PLACE_ODB := $(BUILD)/part/results/3_place.odb
+PART_PLACE_ODB := $(BUILD)/part/results/3_3_place_gp.odb
 
 .PHONY: scan-shift-sim scan-shift-sim-part scan-shift-sim-top \
         scan-shift-sim-placed scan-shift-sim-bad latency-check latency-check-bad \

@@ -20,7 +20,7 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 # ----------------------------------------------------------------------------
 # ORFS runs from the project root, so every path it is given stays relative.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+       FLOW_HOME=$(FLOW_HOME)
 
 # orfs_dirs LEVEL: ORFS result, log, report and object folders of a level
 orfs_dirs = WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results \

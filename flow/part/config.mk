@@ -65,9 +65,10 @@ export HOLD_SLACK_MARGIN      = 10
 # the hazard-slot paths into the macro write pins (-46 ps after hold repair
 # at the tree, -70 ps routed). A margin of 40 ps stalled at +16 ps for 400
 # passes in run R12, so the tree stage asks for 20 ps and stops after 600
-# passes (clock_post.tcl), the route stage for 10 ps (part.mk), and the
-# repair on the routed database takes the rest. Slew and capacitance keep
-# 10% of their limits in hand, since R10 ended 4 pins over the slew limit.
+# passes (clock_post.tcl), the route stage for 15 ps on a corrected
+# estimate (part.mk), and the repair on the routed database takes the
+# rest. Slew and capacitance keep 10% of their limits in hand, since R10
+# ended 4 pins over the slew limit.
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN        = 10
 export CAP_MARGIN         = 10

@@ -10,7 +10,12 @@ PART_REPORTS := $(PART)/reports
 PART_LOGS    := $(PART)/logs
 PART_STAMPS  := $(PART)/stamps
 
-PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/part/config.mk $(call orfs_dirs,part) \
+# Thread count of the released partition. Placement, repair and routing
+# give another database at another count, so the count is part of every
+# layout stage's stamp.
+PART_CORES := 8
+
+PART_ORFS = $(ORFS) NUM_CORES=$(PART_CORES) DESIGN_CONFIG=flow/part/config.mk $(call orfs_dirs,part) \
             PART_SDC=$(PART_SDC) SRAM_LIB_DIR=$(BUILD)/lib
 
 # part_run SCRIPT LOG SETTINGS: an own OpenROAD script in the flow's setup
@@ -48,7 +53,7 @@ part-synth: $(PART_RESULTS)/1_synth.odb
 # Floorplan, scan swap and power grid
 # ----------------------------------------------------------------------------
 $(PART_STAMPS)/floorplan.stamp: FORCE $(PART_RESULTS)/1_synth.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(PART_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(PART_RESULTS)/1_2_yosys.v $(PART_SDC) $(PART_SETTINGS) $(PART_FLOORPLAN)
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan.stamp
@@ -64,7 +69,7 @@ part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 # The floorplan places and fixes every pin, so the stock pin placement step
 # is replaced by a copy.
 $(PART_STAMPS)/global-place.stamp: FORCE $(PART_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(PART_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(PART_RESULTS)/2_floorplan.odb $(PART_SDC) $(PART_SETTINGS) $(PART_PLACE)
 
 $(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/global-place.stamp
@@ -78,7 +83,7 @@ part-global-place: $(PART_RESULTS)/3_3_place_gp.odb
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 $(PART_STAMPS)/place.stamp: FORCE $(PART_RESULTS)/3_3_place_gp.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(PART_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(PART_RESULTS)/3_3_place_gp.odb $(PART_SDC) $(PART_SETTINGS) \
 	  flow/common/place_repair.tcl
 
@@ -107,7 +112,7 @@ part-congestion: $(PART_RESULTS)/3_place.odb
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 $(PART_STAMPS)/cts.stamp: FORCE $(PART_RESULTS)/3_place.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(PART_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(PART_RESULTS)/3_place.odb $(PART_SDC) $(PART_SETTINGS) $(PART_CLOCK)
 
 $(PART_RESULTS)/4_cts.odb: $(PART_STAMPS)/cts.stamp
@@ -121,13 +126,19 @@ part-cts: $(PART_RESULTS)/4_cts.odb
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Repair after global routing keeps 10 ps of setup in hand, half the tree
-# stage's margin (config.mk), since it is the slowest repair of the flow.
-PART_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=10
+# The global-route estimate reads the signal layers' RC from route_rc.tcl,
+# fitted to the extraction of run R23 (record R24). With the platform's
+# values the estimate was 10 ps optimistic on the mean of the worst 200
+# endpoints and 12 ps on the SRAM pins, so a repair that ended at +9.7 ps
+# routed to -14.4 ps. With the fit the worst endpoint still routes up to
+# 19.4 ps below its estimate, so the repair keeps 15 ps in hand, which
+# leaves the routed database within 5 ps of setup.
+PART_ROUTE_RC       := flow/common/route_rc.tcl
+PART_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=15 PRE_GLOBAL_ROUTE_TCL=$(PART_ROUTE_RC)
 
 $(PART_STAMPS)/route.stamp: FORCE $(PART_RESULTS)/4_cts.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT) $(PART_ROUTE_SETTINGS)" \
-	  $(PART_RESULTS)/4_cts.odb $(PART_SETTINGS)
+	@$(STAMP) $@ --setting "NUM_CORES=$(PART_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT) $(PART_ROUTE_SETTINGS)" \
+	  $(PART_RESULTS)/4_cts.odb $(PART_SETTINGS) $(PART_ROUTE_RC)
 
 $(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.stamp
 	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(PART_ROUTE_SETTINGS) \
@@ -166,7 +177,7 @@ part-final: $(PART_RESULTS)/6_final.gds
 # swaps alone (ECO_VT_ONLY), which route nothing again.
 PART_ECO         := $(PART)/eco
 PART_ECO_RESULTS := $(PART_ECO)/results
-PART_ECO_ORFS     = $(ORFS) DESIGN_CONFIG=flow/part/config.mk $(call orfs_dirs,part/eco) \
+PART_ECO_ORFS     = $(ORFS) NUM_CORES=$(PART_CORES) DESIGN_CONFIG=flow/part/config.mk $(call orfs_dirs,part/eco) \
                     PART_SDC=$(PART_SDC) SRAM_LIB_DIR=$(BUILD)/lib
 
 # Margins in percent of the slew and capacitance limits, and in ps of setup.
@@ -182,7 +193,7 @@ PART_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_MAX_PASSES=200 \
 PART_ECO_FILES := $(addprefix $(PART_ECO_RESULTS)/6_final.,odb gds spef v sdc)
 
 $(PART_STAMPS)/eco.stamp: FORCE $(PART_RESULTS)/6_final.gds
-	@$(STAMP) $@ --setting "$(PART_ECO_SETTINGS)" $(PART_RESULTS)/6_final.odb \
+	@$(STAMP) $@ --setting "NUM_CORES=$(PART_CORES)" --setting "$(PART_ECO_SETTINGS)" $(PART_RESULTS)/6_final.odb \
 	  $(PART_RESULTS)/6_final.spef $(PART_SETTINGS) flow/common/eco.tcl flow/common/eco_apply.tcl
 
 $(PART_ECO_RESULTS)/6_final.gds: $(PART_STAMPS)/eco.stamp
@@ -227,9 +238,12 @@ define part_view
 	  VIEW_ODB=$(2) VIEW_STAGE=$(1) VIEW_DIR=$(PART_VIEWS) PART_SDC=$(PART_SDC))
 endef
 
-# A placed abstract lets the top start before the partition is routed.
-part-abstract: $(PART_RESULTS)/3_place.odb
-	$(call part_view,place,$(PART_RESULTS)/3_place.odb)
+# The abstract is taken after global placement and stitching, so that the
+# top and its early sign-off run in CI can start before the partition is
+# repaired, legalized and routed. Its arcs come from cells that are not yet
+# repaired for setup.
+part-abstract: $(PART_RESULTS)/3_3_place_gp.odb
+	$(call part_view,place,$(PART_RESULTS)/3_3_place_gp.odb)
 
 $(PART_STAMPS)/views.stamp: FORCE $(PART_ECO_RESULTS)/6_final.gds
 	@$(STAMP) $@ $(PART_ECO_RESULTS)/6_final.gds $(PART_SDC) $(PART_SETTINGS) $(PART_VIEW)
@@ -246,10 +260,34 @@ part-views: $(PART_VIEWS)/swl_part.gds
 # ----------------------------------------------------------------------------
 # Checks for CI
 # ----------------------------------------------------------------------------
-# The stage checks judge the database after global placement and stitching.
-# Detailed placement follows, for the early sign-off run and the floorplan
-# check with legal cells.
-ci-part-place: $(PART_RESULTS)/3_place.odb
+# CI stops after global placement and stitching, because placement repair
+# and detailed placement add about seven minutes. The stage checks legalize
+# the cells in memory, and the floorplan check leaves the macro halos to
+# them, because only legal cells keep out of a halo.
+CI_PLACE_ODB := $(PART_RESULTS)/3_3_place_gp.odb
+CI_BAD       := $(PART)/ci_bad
+
+.PHONY: ci-part-place-bad
+
+ci-part-place: $(CI_PLACE_ODB)
 	$(call part_run,flow/common/check_stage.tcl,check_global_place, \
-	  CHECK_ODB=$(PART_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PART_SDC))
-	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --level part
+	  CHECK_ODB=$(CI_PLACE_ODB) CHECK_SDC=$(PART_SDC))
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --level part \
+	  --placed $(CI_PLACE_ODB) --unlegalized
+
+# Each run below must fail, and for its own reason: a constraint on a pin
+# that does not exist, and a flow setting that routes above M6.
+ci-part-place-bad: $(CI_PLACE_ODB)
+	@mkdir -p $(CI_BAD)
+	{ cat $(PART_SDC); echo 'set_false_path -to [get_pins no_such_cell/D]'; } > $(CI_BAD)/unmatched.sdc
+	if $(call part_run,flow/common/check_stage.tcl,check_global_place_bad, \
+	  CHECK_ODB=$(CI_PLACE_ODB) CHECK_SDC=$(CI_BAD)/unmatched.sdc) > $(CI_BAD)/unmatched.log 2>&1; \
+	  then exit 1; fi
+	grep -q "CHECK FAIL: read_sdc" $(CI_BAD)/unmatched.log
+	sed 's/^export MAX_ROUTING_LAYER = M6$$/export MAX_ROUTING_LAYER = M7/' flow/part/config.mk \
+	  > $(CI_BAD)/config.mk
+	grep -q "MAX_ROUTING_LAYER = M7" $(CI_BAD)/config.mk
+	if $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --level part \
+	  --placed $(CI_PLACE_ODB) --unlegalized --settings flow/common/asap7.mk $(CI_BAD)/config.mk \
+	  > $(CI_BAD)/layer.log 2>&1; then exit 1; fi
+	grep -q "^FAIL  MAX_ROUTING_LAYER is M7, not M6" $(CI_BAD)/layer.log

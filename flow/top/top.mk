@@ -21,7 +21,10 @@ PART_VIEWS  ?= $(BUILD)/part/views
 TOP_FLOW_VIEWS := $(TOP)/objects/flow_views
 TOP_PIN_SLEW   := 70.0
 
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top) \
+# Thread count of the released top, part of every layout stage's stamp
+TOP_CORES := 6
+
+TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top) \
            TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS) \
            TOP_FLOW_VIEWS=$(TOP_FLOW_VIEWS)
 
@@ -77,7 +80,7 @@ top-synth: $(TOP_RESULTS)/1_2_yosys.v
 # Floorplan, scan swap and power grid
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/floorplan.stamp: FORCE $(TOP_RESULTS)/1_2_yosys.v | $(PART_VIEW_TARGET)
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(TOP_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOORPLAN) \
 	  $(TOP_VIEW_FILES)
 
@@ -99,7 +102,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # Global placement and scan stitch
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/global-place.stamp: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(TOP_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_PLACE)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global-place.stamp
@@ -113,7 +116,7 @@ top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/place.stamp: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(TOP_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(TOP_SETTINGS) \
 	  flow/common/place_repair.tcl $(TOP_VIEW_FILES)
 
@@ -134,7 +137,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/cts.stamp: FORCE $(TOP_RESULTS)/3_place.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(TOP_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_CLOCK) \
 	  flow/top/report_clock.tcl $(TOP_VIEW_FILES) $(TOP_LATENCY)
 
@@ -171,8 +174,17 @@ top_mode = $(call top_run,flow/top/hold_modes.tcl,modes_$(1)_$(2), \
              MODE_ODB=$(TOP_RESULTS)/5_1_grt.odb MODE_HOLD_MARGIN=$(TOP_MODE_HOLD_MARGIN) \
              MODE_FROM='$(TOP_MODE_FROM_$(1))' MODE_REPORT=$(TOP_REPORTS)/grt_$(1).rpt)
 
+# The repair after global routing keeps 11 ps of setup in hand. On run R22
+# the worst of 400 endpoints routed 15.7 ps below its global-route estimate
+# (record R24), although the top's estimate is pessimistic on the mean
+# (routed 11.4 ps better), so 11 ps leaves the routed database within 5 ps.
+# The partition's layer fit is not used here: it made the top's estimate
+# worse.
+TOP_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=11
+
 $(TOP_STAMPS)/route.stamp: FORCE $(TOP_RESULTS)/4_cts.odb
-	@$(STAMP) $@ --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	@$(STAMP) $@ --setting "NUM_CORES=$(TOP_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_LAYOUT)" \
+	  --setting "$(TOP_ROUTE_SETTINGS)" \
 	  --setting "TOP_MODE_HOLD_MARGIN=$(TOP_MODE_HOLD_MARGIN)" \
 	  --setting "TOP_MODE_FROM_shift=$(TOP_MODE_FROM_shift)" \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_MODE_FILES) $(TOP_VIEW_FILES)
@@ -181,7 +193,7 @@ $(TOP_STAMPS)/route.stamp: FORCE $(TOP_RESULTS)/4_cts.odb
 # the detailed route. With the gated branches balanced in the tree stage,
 # that repair took under 3 minutes on run R11's placement (477 hold buffers).
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.stamp
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-5_1_grt
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' $(TOP_ROUTE_SETTINGS) do-5_1_grt
 	$(foreach mode,$(TOP_MODES),$(call top_mode,$(mode),1) &&) true
 	$(foreach mode,$(TOP_MODES),$(call top_mode,$(mode),0) &&) true
 	$(call top_run,flow/top/report_clock.tcl,report_clock_grt, \
@@ -228,7 +240,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # that database gave +10.2 ps with hold unchanged.
 TOP_ECO         := $(TOP)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
-TOP_ECO_ORFS     = $(ORFS) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top/eco) \
+TOP_ECO_ORFS     = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top/eco) \
                    TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS)
 
 # Margins in percent of the slew and capacitance limits, and in ps of setup.
@@ -241,7 +253,7 @@ TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_MAX_PASSES=100 \
 TOP_ECO_FILES := $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb gds spef v sdc)
 
 $(TOP_STAMPS)/eco.stamp: FORCE $(TOP_RESULTS)/6_final.gds
-	@$(STAMP) $@ --setting "$(TOP_ECO_SETTINGS)" $(TOP_RESULTS)/6_final.odb \
+	@$(STAMP) $@ --setting "NUM_CORES=$(TOP_CORES)" --setting "$(TOP_ECO_SETTINGS)" $(TOP_RESULTS)/6_final.odb \
 	  $(TOP_RESULTS)/6_final.spef $(TOP_SETTINGS) flow/common/eco.tcl flow/common/eco_apply.tcl \
 	  $(TOP_VIEW_FILES)
 

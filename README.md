@@ -228,7 +228,7 @@ module. `make model` also needs Debian's `rumur`.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The landing checks (the test command) |
+| `bash .ci/run` | The landing checks (the test command), with the partition through global placement |
 | `make part`, `make top` | Each level to routed GDS in `build/`, the partition with its views for the top |
 | `make signoff` | Both levels, then `signoff` on each and every own check; fails if any step fails |
 | `make part-place`, `make top-place` | A level through placement |
@@ -243,13 +243,14 @@ module. `make model` also needs Debian's `rumur`.
 | `make picture` | `doc/pictures`: the routed top, one partition and the drop maps of the last `make ir-at-peak` |
 | `signoff run signoff/swl_top.toml` | Sign-off of the top |
 
-`bash .ci/run` on a clean clone of commit ba6f072, with HOME unset,
-passed all 14 steps in 35.7 minutes on eight threads, on a machine shared
-with the release run R23 (part-place alone took 20 minutes). That is
-over the 20 minutes that CI aims at: the partition through placement
-takes 16 minutes or more since the flow holds data transitions to
-100 ps, and the views of `make part-abstract` now time each output at
-seven loads (121 s for the three corners).
+CI takes the partition through global placement and scan stitch
+(`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
+shift and partition views read. On four threads, in a clone of commit
+2bb3590 carrying these steps, the steps from part-place to the end
+passed in 15.5 minutes (8.8 in the partition's flow), and with the
+function steps of the clean-clone run of ba6f072 (10.1 minutes on eight
+threads) CI is estimated at 26 minutes, still over the 20 that it aims
+at.
 
 `build/` may be a link to a cache folder. `make` rebuilds every result
 from the committed files, and a stage is redone when the content of its
