@@ -271,6 +271,14 @@ capture  core_clk 1.0 GHz, axi_clk 500 MHz  0           At-speed capture pulses
 shift    both at 100 MHz, aligned           1, timed    Scan shift
 =======  =================================  ==========  ================================
 
+The block is implemented with ten cycles of the capturing clock on
+every path from scan_en. The test program must therefore change scan_en
+at least 10 ns from every core_clk capture edge and 20 ns from every
+axi_clk capture edge, before and after it. The project's scan shift
+simulation changes scan_en 20 ns before the first capture pulse and
+after the last one on the final netlists, and fails when scan_en comes
+closer to a capture edge.
+
 6.2 Scan chains
 ---------------
 

@@ -1008,6 +1008,14 @@ Top chain   Partition   Partition chains
 7           u_part3     2, 3
 ==========  ==========  ================
 
+The top's flow gives every path from scan_en ten cycles of the
+capturing clock, so scan_en must change at least 10 ns from every
+core_clk capture edge and 20 ns from every axi_clk capture edge, before
+and after it. The scan shift simulation loads every chain at 100 MHz,
+gives two capture pulses at 1.0 GHz, changing scan_en 20 ns before and
+after them, and unloads the chains. Its bench fails the run when scan_en
+comes closer to a capture edge.
+
 9. Verification
 ===============
 
@@ -1796,7 +1804,9 @@ project scripts listed in the following table.
    * - Check
      - Passes when
    * - Scan shift simulation
-     - A pattern is flushed through every chain at both levels
+     - A pattern is flushed through every chain at both levels before and
+       after a capture, and scan_en keeps its distance from every capture
+       edge (section 8.2)
    * - Four-state reset simulation
      - In Icarus, from every register unknown, no control output
        (req_ready, res_valid, the AXI ready and valid outputs) is unknown

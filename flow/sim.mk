@@ -19,10 +19,12 @@ PART_PLACE_ODB := $(BUILD)/part/results/3_3_place_gp.odb
 scan-shift-sim: scan-shift-sim-part scan-shift-sim-top
 
 scan-shift-sim-part:
-	$(SCAN_SHIFT) --level part --out $(SCAN_SHIFT_DIR)/part
+	$(SCAN_SHIFT) --level part --netlist $(BUILD)/part/eco/results/6_final.v \
+	  --out $(SCAN_SHIFT_DIR)/part
 
 scan-shift-sim-top:
-	$(SCAN_SHIFT) --level top --out $(SCAN_SHIFT_DIR)/top
+	$(SCAN_SHIFT) --level top --netlist $(BUILD)/top/eco/results/6_final.v \
+	  --netlist $(BUILD)/part/views/swl_part.v --out $(SCAN_SHIFT_DIR)/top
 
 # ----------------------------------------------------------------------------
 # Scan shift on the placed partition, where the chains are first stitched
@@ -31,8 +33,9 @@ scan-shift-sim-placed:
 	$(SCAN_SHIFT) --level part --odb $(PART_PLACE_ODB) --out $(SCAN_SHIFT_DIR)/placed
 
 # Each run below must fail, and for its own reason: a crossed SI stops the
-# trace, a scan enable tied low spoils the shifted pattern, and a missing
-# netlist stops the run.
+# trace, a scan enable tied low spoils the shifted pattern, a scan_en change
+# nine core cycles from the capture edges trips the bench's assertion on both
+# sides, and a missing netlist stops the run.
 scan-shift-sim-bad:
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	if $(SCAN_SHIFT) --level part --odb $(PART_PLACE_ODB) --break si \
@@ -43,6 +46,11 @@ scan-shift-sim-bad:
 	  --out $(SCAN_SHIFT_DIR)/broken_se > $(SCAN_SHIFT_DIR)/broken_se.log; then exit 1; fi
 	grep -q "^broken netlist" $(SCAN_SHIFT_DIR)/broken_se.log
 	grep -qx "SCAN SHIFT FAIL" $(SCAN_SHIFT_DIR)/broken_se.log
+	if $(SCAN_SHIFT) --level part --odb $(PART_PLACE_ODB) --scan-en-lead 9 --scan-en-lag 9 \
+	  --out $(SCAN_SHIFT_DIR)/scan_en_close > $(SCAN_SHIFT_DIR)/scan_en_close.log; then exit 1; fi
+	grep -q "^scan_en changed 9.000 ns before a capture edge" $(SCAN_SHIFT_DIR)/scan_en_close.log
+	grep -q "^scan_en changed 9.000 ns after a capture edge" $(SCAN_SHIFT_DIR)/scan_en_close.log
+	grep -qx "SCAN SHIFT FAIL" $(SCAN_SHIFT_DIR)/scan_en_close.log
 	if $(SCAN_SHIFT) --level part --netlist $(SCAN_SHIFT_DIR)/absent.v \
 	  --out $(SCAN_SHIFT_DIR)/absent > $(SCAN_SHIFT_DIR)/absent.log; then exit 1; fi
 	grep -q "is missing" $(SCAN_SHIFT_DIR)/absent.log

@@ -611,7 +611,7 @@ def write_header(path, chains, pattern_bits):
         f"localparam bit INVERT [CHAINS] = '{{{inverted}}};\n")
 
 
-def simulate(out_dir, level, sources, threads, timeout):
+def simulate(out_dir, level, sources, threads, timeout, plusargs):
     build_dir = out_dir / "verilator"
     if build_dir.exists():
         shutil.rmtree(build_dir)
@@ -628,10 +628,17 @@ def simulate(out_dir, level, sources, threads, timeout):
     command += [str(source) for source in sources]
     with open(out_dir / "verilator.log", "w") as log:
         subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    result = subprocess.run([str(build_dir / "scan_shift_sim"), "+verilator+rand+reset+2"],
+    result = subprocess.run([str(build_dir / "scan_shift_sim"), "+verilator+rand+reset+2"] + plusargs,
                             capture_output=True, text=True, timeout=timeout)
     (out_dir / "simulation.log").write_text(result.stdout + result.stderr)
     return result
+
+
+def core_cycles(text):
+    cycles = int(text)
+    if cycles < 1:
+        raise argparse.ArgumentTypeError(f"{cycles} is not a whole number of core cycles above zero")
+    return cycles
 
 
 def load(netlists, module_name, chain_count, library_pins, extra):
@@ -655,6 +662,10 @@ def main():
                         help="database of the level, written out in place of its own netlist")
     parser.add_argument("--break", dest="break_kind", choices=("si", "se", "lockup"),
                         help="break a chain in a copy of the level's netlist; the run must then fail")
+    parser.add_argument("--scan-en-lead", type=core_cycles,
+                        help="core cycles from the fall of scan_en to the first capture pulse")
+    parser.add_argument("--scan-en-lag", type=core_cycles,
+                        help="core cycles from the last capture pulse to the rise of scan_en")
     parser.add_argument("--pattern-bits", type=int, default=256)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
@@ -721,11 +732,16 @@ def main():
             for name in chain["flops"]:
                 report.write(f"  {name}\n")
 
-    # Shift
+    # Load, capture and unload
     write_header(out_dir / "scan_chains.svh", chains, arguments.pattern_bits)
     sources = [cell_models, extra] + models + netlists + [ROOT / "tb/scan_shift_tb.sv"]
     try:
-        result = simulate(out_dir, arguments.level, sources, arguments.threads, arguments.timeout)
+        plusargs = []
+        if arguments.scan_en_lead:
+            plusargs.append(f"+scan_en_lead={arguments.scan_en_lead}")
+        if arguments.scan_en_lag:
+            plusargs.append(f"+scan_en_lag={arguments.scan_en_lag}")
+        result = simulate(out_dir, arguments.level, sources, arguments.threads, arguments.timeout, plusargs)
     except subprocess.CalledProcessError:
         print(f"SCAN SHIFT FAIL: Verilator build failed, see {out_dir / 'verilator.log'}")
         return 1

@@ -105,7 +105,10 @@ set_input_delay {*}$core -min 0 $scan_enable
 # clock, since the hold default of the launching clock would put the hold
 # edge of the axi_clk registers 9 ns late. The exception is the flow's
 # only: sign-off's shift mode times the same paths at the shift period
-# without it, and func and capture hold scan_en constant.
+# without it, and func and capture hold scan_en constant. The test procedure
+# that it rests on is asserted in the scan shift simulation, whose bench fails
+# when scan_en changes less than ten cycles of the capturing clock before or
+# after a capture edge.
 set_multicycle_path -setup 10 -end -from $scan_enable
 set_multicycle_path -hold  9  -end -from $scan_enable
 
