@@ -1363,8 +1363,9 @@ the following table.
        registers hold the same entry. With scan_en at 1 the mutant
        differs, and sign-off holds scan_en at 0.
      - Property proved (dprove, under 1 s). The direct miter of the
-       slot, the mutant and the arbiter on both edges is undecided
-       (``make mutant-proof-12-direct``)
+       slot, the mutant and the arbiter on both edges is undecided, by
+       dprove (``make mutant-proof-12-direct``) and by ABC's pdr alone
+       within 20 minutes (``make mutant-proof-12-engine``)
    * - 102
      - Read requests of one port for bank 0 of way 1 left out of that
        macro's gap count. The draw does not name the port.
@@ -1401,14 +1402,23 @@ the following table.
    * - 15
      - The wrap-around term of port 8 (hazard slot 4) inverted in the
        pick that moves the priority pointer of way 1
-     - None. Waiting ports of way 1 are served in another order, which
-       the interface specification leaves free (tables below)
-     - Survives. Passes every run. Its arbiter differs from the design's
-       at the ports (``make mutant-proof-bad``)
+     - Bounded wait of the interface specification, section 6.5. The
+       arbiter alone serves reads that each port holds until granted,
+       with walk steps free to ask for the fast path of any way in every
+       cycle and no search, write or claim. A watched read must be granted
+       within 240 cycles (``tb/proof/arbiter_wait_check.sv``). On the
+       mutant, the pointer of way 1 is left on a port that does not wait,
+       so the way never turns urgent and walk steps hold its read port.
+     - Survives. The mutant's read waits 240 cycles (counterexample in
+       frame 248, pdr), but the design's proof is undecided after
+       880 s of pdr and 60 s of dprove (``make mutant-proof-15-wait``).
+       Passes every run, and no run yet holds the pointer of way 1 off
+       its waiting ports from the pins
    * - 22
      - The wrap-around term of port 5 (hazard slot 1) never true in the
        pick that moves the priority pointer of way 2
-     - None, for the reason given for mutant 15
+     - None. Waiting ports of way 2 are served in another order, which
+       the interface specification leaves free (tables below)
      - Survives. Passes every run
 
 With these tests the partition's mutant check (``signoff run
@@ -1568,13 +1578,17 @@ took 10,596 cycles.
        alternatives of the interface specification, passes on all three
        mutants (``make mutant-survivors``)
 
-Mutants 15, 22 and 24 therefore stay listed as survivors. One question
-is open. While the pointer of way 1 rests off its waiting ports under
-mutant 15, the urgent rule no longer protects them from a stream of walk
-steps into way 1, and the interface specification (section 6.5)
-promises a bounded wait under any traffic. A slot steps into one way at most once in three steps, so such
-a stream needs most of the other seven slots walking in step. No run
-showed it, and it is not proved either way.
+Mutants 15, 22 and 24 therefore stay listed as survivors. While the
+pointer of way 1 rests off its waiting ports under mutant 15, the urgent
+rule no longer protects them from a stream of walk steps into way 1, and
+the interface specification (section 6.5) promises a bounded wait under
+any traffic. The wait proof of the arbiter (``make
+mutant-proof-15-wait``) finds a read on mutant 15 that waits 240 cycles
+under walk steps into way 1 in every cycle. The same proof on the design
+is undecided, so the mutant is not counted as caught. A slot steps into
+one way at most once in three steps, so such a stream needs most of the
+other seven slots walking in step, and no run from the pins has shown
+it.
 
 9.2 Table pipeline model
 ------------------------

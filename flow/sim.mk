@@ -9,7 +9,8 @@ PART_PLACE_ODB := $(BUILD)/part/results/3_3_place_gp.odb
 .PHONY: scan-shift-sim scan-shift-sim-part scan-shift-sim-top \
         scan-shift-sim-placed scan-shift-sim-bad latency-check latency-check-bad \
         bench-runs mutant-tests mutant-tests-bad mutant-survivors mutant-survivors-bad \
-        mutant-proofs mutant-proof-12-direct mutant-proof-bad
+        mutant-proofs mutant-proof-12-direct mutant-proof-12-engine mutant-proof-15-wait \
+        mutant-proof-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlists
@@ -133,6 +134,23 @@ mutant-proofs:
 mutant-proof-12-direct:
 	$(MUTANT_PROOF) --multiclock --patch $(MUTANT_CASES)/12.patch --miter tb/proof/slot_miter.sv \
 	  --out $(MUTANT_DIR)/proof_12_direct $(SLOT_FILES)
+
+# The same miter on property-directed reachability alone, 20 minutes
+mutant-proof-12-engine:
+	$(MUTANT_PROOF) --timeout 1200 --engine pdr --multiclock --patch $(MUTANT_CASES)/12.patch \
+	  --miter tb/proof/slot_miter.sv --out $(MUTANT_DIR)/proof_12_pdr $(SLOT_FILES)
+
+# A read that waits under walk steps into its way must be served within 240
+# cycles. Mutant 15 must end in a counterexample. The design's proof is
+# undecided within 15 minutes, so mutant 15 still counts as a survivor.
+WAIT_CHECK := tb/proof/arbiter_wait_check.sv
+
+mutant-proof-15-wait:
+	@mkdir -p $(MUTANT_DIR)
+	if $(MUTANT_PROOF) --engine pdr --design-patch $(MUTANT_CASES)/15.patch --miter $(WAIT_CHECK) \
+	  --out $(MUTANT_DIR)/proof_wait_15 $(ARBITER_FILES) > $(MUTANT_DIR)/proof_wait_15.log; then exit 1; fi
+	grep -q "^MUTANT PROOF FAIL: was asserted in frame" $(MUTANT_DIR)/proof_wait_15.log
+	$(MUTANT_PROOF) --engine pdr --miter $(WAIT_CHECK) --out $(MUTANT_DIR)/proof_wait $(ARBITER_FILES)
 
 # Mutant 15 changes the arbiter's grants, and an arbiter that grants a
 # slot's read while its write waits breaks the slot check. Each proof must

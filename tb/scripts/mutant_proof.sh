@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Usage: tb/scripts/mutant_proof.sh [--patch FILE] [--design-patch FILE] --miter FILE
-#                                   --out DIR [--multiclock] [--timeout SECONDS] RTL_FILE ...
+#                                   --out DIR [--multiclock] [--timeout SECONDS]
+#                                   [--engine dprove|pdr] RTL_FILE ...
 #
 # The miter is the last module of its file and has one output, which must
 # never rise. With a patch, the patch is applied to a copy of rtl/, whose
@@ -26,6 +27,7 @@ miter=""
 out_dir=""
 multiclock=off
 timeout_s=900
+engine=dprove
 files=()
 while [[ $# -gt 0 ]]; do
   case "$1" in
@@ -35,6 +37,7 @@ while [[ $# -gt 0 ]]; do
     --out)          out_dir="$2"; shift 2 ;;
     --multiclock)   multiclock=on; shift ;;
     --timeout)      timeout_s="$2"; shift 2 ;;
+    --engine)       engine="$2"; shift 2 ;;
     -*)             echo "unknown option $1" >&2; exit 2 ;;
     *)              files+=("$1"); shift ;;
   esac
@@ -42,6 +45,11 @@ done
 for needed in "$miter" "$out_dir"; do
   [[ -n "$needed" ]] || { echo "mutant_proof: --miter and --out are required" >&2; exit 2; }
 done
+case "$engine" in
+  dprove) abc_command="dprove -v" ;;
+  pdr)    abc_command="pdr -v -T $((timeout_s - 20))" ;;
+  *)      echo "mutant_proof: unknown engine $engine" >&2; exit 2 ;;
+esac
 if [[ -n "$patch_file" && -n "$design_patch" ]]; then
   echo "mutant_proof: --patch and --design-patch exclude each other" >&2
   exit 2
@@ -118,12 +126,15 @@ yosys -q -l "$out_dir/yosys.log" -p "
 # Proof
 # ----------------------------------------------------------------------------
 # dprove merges the registers that it proves equal by induction and then
-# runs property-directed reachability on what remains.
+# runs property-directed reachability on what remains. The pdr engine runs
+# property-directed reachability alone, with its own limit 20 s inside the
+# time-out.
 status=0
-(cd "$out_dir" && timeout "$timeout_s" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v") \
+(cd "$out_dir" && timeout "$timeout_s" yosys-abc -c "read_aiger miter.aig; print_stats; $abc_command") \
   > "$out_dir/abc.log" 2>&1 || status=$?
-verdict=$(grep -o "Networks are [A-Za-z ]*" "$out_dir/abc.log" | tail -n 1 || true)
-if [[ "$verdict" == "Networks are equivalent" ]]; then
+verdict=$(grep -o "Networks are [A-Za-z ]*\|Property proved\|Property UNDECIDED\|was asserted in frame [0-9]*" \
+            "$out_dir/abc.log" | tail -n 1 || true)
+if [[ "$verdict" == "Networks are equivalent" || "$verdict" == "Property proved" ]]; then
   if [[ -n "$patch_file" ]]; then
     echo "MUTANT PROOF PASS: $(basename "$patch_file") equals the design at the ports of $top"
   else
