@@ -1405,15 +1405,20 @@ the following table.
      - Bounded wait of the interface specification, section 6.5. The
        arbiter alone serves reads that each port holds until granted,
        with walk steps free to ask for the fast path of any way in every
-       cycle and no search, write or claim. A watched read must be granted
-       within 240 cycles (``tb/proof/arbiter_wait_check.sv``). On the
-       mutant, the pointer of way 1 is left on a port that does not wait,
-       so the way never turns urgent and walk steps hold its read port.
-     - Survives. The mutant's read waits 240 cycles (counterexample in
-       frame 248, pdr), but the design's proof is undecided after
-       880 s of pdr and 60 s of dprove (``make mutant-proof-15-wait``).
-       Passes every run, and no run yet holds the pointer of way 1 off
-       its waiting ports from the pins
+       cycle and no search, write or claim. The pointer of every way must
+       name a port, stay on a waiting port until it is granted, then move
+       on without passing a waiting port, and rest at most 16 cycles on
+       one port (``tb/proof/arbiter_pointer_check.sv``). While a port
+       waits, the pointer never passes it, so it rests on at most 12
+       ports for at most 17 cycles each, and a read waits at most 204
+       cycles, within the 240 cycles that
+       ``tb/proof/arbiter_wait_check.sv`` checks
+     - Caught by proof. pdr proves the pointer rules on the design, and
+       the mutant's pointer of way 1 passes a waiting port
+       (counterexample in frame 4). The mutant's read waits 240 cycles in
+       the wait check (counterexample in frame 248) (``make
+       mutant-proof-15-pointer``, ``make mutant-proof-15-wait``). Passes
+       every bench run
    * - 22
      - The wrap-around term of port 5 (hazard slot 1) never true in the
        pick that moves the priority pointer of way 2
@@ -1578,17 +1583,17 @@ took 10,596 cycles.
        alternatives of the interface specification, passes on all three
        mutants (``make mutant-survivors``)
 
-Mutants 15, 22 and 24 therefore stay listed as survivors. While the
-pointer of way 1 rests off its waiting ports under mutant 15, the urgent
-rule no longer protects them from a stream of walk steps into way 1, and
-the interface specification (section 6.5) promises a bounded wait under
-any traffic. The wait proof of the arbiter (``make
-mutant-proof-15-wait``) finds a read on mutant 15 that waits 240 cycles
-under walk steps into way 1 in every cycle. The same proof on the design
-is undecided, so the mutant is not counted as caught. A slot steps into
-one way at most once in three steps, so such a stream needs most of the
-other seven slots walking in step, and no run from the pins has shown
-it.
+Mutants 22 and 24 therefore stay listed as survivors. Mutant 15 passes
+every run but is caught by the proof of the pointer rules (``make
+mutant-proof-15-pointer``, part of ``make mutant-proofs``), because under
+it the pointer of way 1 passes a waiting port, so a stream of walk steps
+into way 1 can hold that port's read off without limit. A slot steps
+into one way at most once in three steps, so such a stream needs most of
+the other seven slots walking in step, and no run from the pins has shown
+it. The same pointer rules hold on mutant 22, which only spends a cycle
+on a port that does not wait. k-induction on z3 (sby, depth 24) left the
+design's pointer rules undecided after 900 s, so the pass rests on pdr
+and on dprove, which finds them 1-inductive.
 
 9.2 Table pipeline model
 ------------------------
