@@ -21,6 +21,7 @@ include flow/part/part.mk
 include flow/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
+include eco/source.mk
 
 .PHONY: all ci
 all: part top

@@ -1,0 +1,234 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -379,18 +379,22 @@
+ Each access is passed to the core clock by a four-phase request and
+ acknowledge pair. The core side acknowledges every request within 8 core
+ cycles. No address is accepted while the core domain is in reset or in
+-the table sweep that follows a core reset.
++the table sweep that follows a core reset. A read and a write whose
++addresses are accepted at the same axi_clk edge reach the register file
++in the same core cycle, in which the read takes the register's value and
++the write takes effect.
+ 
+ 7.2 Register map
+ ----------------
+ 
+ The registers are listed in the following table. RW registers read back
+-what was written. Writes to RO registers are answered SLVERR.
++what was written. Writes to RO registers are answered SLVERR. W1C bits
++are cleared by a write of 1 and left by a write of 0.
+ 
+ ==============  ======  ====  ===========  =================================
+ Address         Name    Type  Reset        Fields
+ ==============  ======  ====  ===========  =================================
+-0x000           ID      RO    0x53574C01   Block identifier
++0x000           ID      RO    0x53574C02   Block identifier, revision 2
+ 0x004           CTRL    RW    0            bit 0 run
+ 0x008           STATUS  RO    see fields   bit 0 sweep, bit 1 command busy,
+                                            bit 2 rebuild busy, bit 3 swap
+@@ -402,6 +406,7 @@
+                                            core cycles (minimum 16)
+ 0x014           AGELIM  RW    32           bits 5:0 age limit
+ 0x018           CMD     WO    none         1 CLEAR, 2 AGE, 3 DELETE
++0x01C           OVFL    W1C   0            bit p overflow in partition p
+ 0x020           DKEYLO  RW    0            delete key bits 31:0
+ 0x024           DKEYHI  RW    0            delete key bits 55:32 in 23:0
+ 0x040 + 8w      SEEDLO  RW    S[w] 31:0    seed of way w, bits 31:0
+@@ -418,6 +423,11 @@
+ the count at one cycle between the read's request and its acknowledge,
+ so a read during increments returns any value in that range.
+ 
++Bit p of OVFL (p = 0 to 3) is set in every core cycle in which counter
++e = 4 of partition p counts, and stays set until software clears it.
++When a set and a clear of the same bit fall in the same core cycle, the
++bit stays set, so no overflow is lost to a clear. Bits 31:4 read 0.
++
+ 7.3 Commands and errors
+ -----------------------
+ 
+@@ -437,7 +447,8 @@
+ ========================================  =====================================
+ 
+ A command sets STATUS.command_busy from its acknowledge until it ends.
+-Seeds written with run 0 take effect only at the next CLEAR.
++Seeds written with run 0 take effect only at the next CLEAR. A CLEAR
++leaves OVFL unchanged.
+ 
+ 7.4 Sampling rate and epochs
+ ----------------------------
+@@ -473,6 +484,9 @@
+ raises a new request, so the first access after the reset is handled
+ normally.
+ 
++A core reset clears OVFL, and an AXI reset alone leaves it, as it leaves
++the counters.
++
+ The minimum lengths are 16 core cycles for core_rst_n, which covers the
+ core side's acknowledge bound of 8 cycles and the two reset register
+ stages, and 8 AXI cycles for axi_rst_n. Both may be asserted together.
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -120,6 +120,25 @@
+ 16 cycles cover the round trip from a configuration write or a delete to
+ the busy outputs back at the merge.
+ 
++The overflow flags (OVFL, interface specification, section 7.2) are four
++core_clk registers in the control unit beside the command registers. Flag
++p is set from the merge's overflow event count of partition p, the same
++input that advances counter e = 4, so a flag rises at the edge where that
++counter counts. A write of 1 clears the flag at the end of the write's
++execute cycle, and a set in that cycle wins, as in the following table.
++
++=========================  =====================  ===================
++Overflow count in cycle    Write of 1 in cycle    Flag after the edge
++=========================  =====================  ===================
++no                         no                     unchanged
++yes                        no                     1
++no                         yes                    0
++yes                        yes                    1
++=========================  =====================  ===================
++
++A core reset clears the flags with the other core_clk registers, and an
++AXI reset alone or a CLEAR leaves them, as it leaves the counters.
++
+ 2.2 Table partition
+ -------------------
+ 
+@@ -1061,7 +1080,8 @@
+        pending swap, the admit bit of every bucket after the swap
+    * - axi
+      - Register access, every error of the interface specification's
+-       section 7.3, a seed write while running, counters
++       section 7.3, a seed write while running, counters, then the
++       overflow flags after a core reset (section 10.3)
+    * - backpressure
+      - Random res_ready, order and no loss
+    * - core_reset
+@@ -1913,3 +1933,127 @@
+    * - Sign-off, swl_top
+      - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
+        6c16c41)
++
++10. Functional ECO
++==================
++
++10.1 Change
++-----------
++
++Block revision 2 adds the overflow flags (OVFL at 0x01C) and reads
++0x53574C02 from ID (interface specification, section 7.2). It is made
++as an ECO on the routed database of the signed-off top (run R22), with
++no new layout of the top and no change to the partition. The released
++RTL, bench and documents stay as they are, so that ``make`` still
++rebuilds release 1.1. The revision is held as unified diffs in
++``eco/patches``, which ``make eco-source`` applies without fuzz to a
++copy of the sources in ``$(BUILD)/eco/src``. The RTL change is given in
++the following table.
++
++=======================  ==================================================
++File                     Change
++=======================  ==================================================
++``swl_top_control.sv``   New input count_overflow (4 x 4 bits). Decode
++                         is_overflow for word 7, added to is_mapped and
++                         not to is_read_only. Registers overflow_flags[3:0]
++                         with core reset to 0, set by count_overflow[p]
++                         != 0 and cleared by held_data[3:0] when write_done
++                         and is_overflow. Read arm {28'd0, overflow_flags}.
++                         BLOCK_ID 0x53574C02
++``swl_top.sv``           count_overflow of ``u_merge`` connected to
++                         ``u_control`` as well as ``u_counters``
++=======================  ==================================================
++
++10.2 Size
++---------
++
++The frozen and the patched top were synthesized with the top's
++synthesis settings (``make eco-synth-frozen`` and ``make eco-synth`` on
++commit 5074f2f with the patches of this section). The frozen netlist is
++equal byte for byte to that of run R22. The totals are given in the
++following table.
++
++======================  ========  ========  ==========
++Figure                  Frozen    Patched   Difference
++======================  ========  ========  ==========
++Standard cells          16,697    16,690    -7
++Area (um2)              2,249.8   2,260.4   +10.6
++Flops (DFFHQNx1, LVT)   3,616     3,620     +4
++======================  ========  ========  ==========
++
++Synthesis flattens the top and maps it again as a whole, so the count
++of combinational cells moves by up to 53 of one type between the two
++netlists, with a net of -11. The logic of the change itself was found by
++tracing the new flops in the patched netlist, as given in the following
++table. Every cell of it belongs to ``u_control``.
++
++=====================================  ======================================
++Cells                                  Function
++=====================================  ======================================
++4 DFFHQNx1_ASAP7_75t_L (10.0 um2)      overflow_flags[3:0]
++4 AOI211x1_ASAP7_75t_R                 Next state of each flag: set, hold
++                                       or clear, and the core reset
++5 AND3x1_ASAP7_75t_R                   Clear enable from write_done and word
++                                       7 (one), and the clear of each bit
++                                       in a cycle without a count (four)
++2 INVx1_ASAP7_75t_R                    held_data[3:2] inverted (bits 1:0
++                                       reuse existing inverters)
++=====================================  ======================================
++
++The set of flag p reuses the term count_overflow[p] == 0 that the clock
++gate of overflow counter p already has in ``u_counters``, so the
++counters gain no cell. The flags reach response_data[3:0] through 23
++cells of the read multiplexer of ``u_control``, which are shared with
++the other registers' read data. A change made by hand adds one arm of
++that multiplexer for each of bits 3:0 and the decode of word 7, next to
++the register read path. The new cells stand beside the read path in the
++strip, fed by the count_overflow registers of ``u_merge``.
++
++10.3 Verification
++-----------------
++
++The bench keeps twelve runs, so the axi run checks the flags after its
++own checks and a core reset, and ``+test=ovfl`` runs that part alone.
++The run inserts the chains of ``tests/cases/chains_burst.hex`` into
++partition 0 and starts one full walk at a time in the idle partition. Each walk counts
++its overflow the same number of cycles after its trigger is taken, and
++each trial places one OVFL access with its address handshake a chosen
++number of cycles after the take. Reads of OVFL at 24 and 25 cycles
++return 0 and at 26 and 27 return 1, so an access accepted at 25 cycles
++executes in the cycle of the overflow count (interface specification,
++section 7.1). A counter read at 25 cycles returns the old count and one
++at 26 the new count. A write of 1 at 24 or 25 cycles leaves the flag
++set and one at 26 clears it, so the set wins in the shared cycle. These
++cycle figures are printed with ``+trace`` and come from the bench of
++``make eco-bench``. Two full walks sent back to back then drop their
++last victims in the same cycle (seen in a simulation of the RTL with a
++probe on the partition's drop count), which counts 2 overflows at once.
++The counter must move by 2 and flag 0 must rise, which fails when a
++flag is set from bit 0 of the count alone.
++
++The run then fills the table from ``tests/cases/fill.hex`` and sends
++first-sight identities to one partition at a time until its overflow
++counter moves, and the flags must rise in that order and no other. A
++write of 0x4 clears bit 2 alone, and writes of 0 and of 0xFFFFFFF0
++change nothing. A write with a partial strobe is answered SLVERR. The
++flags then hold through an AXI reset and a CLEAR, and a core reset
++clears them. Bits 31:4 are held to 0 on every read of OVFL in every
++run. On the frozen RTL the axi run and the OVFL part alone fail on the
++ID value and on the DECERR answer from 0x01C (``make eco-bench-bad``).
++
++The make targets of the ECO are listed in the following table.
++
++=====================  ====================================================
++Target                 Result
++=====================  ====================================================
++``eco-source``         Patched copy of rtl, tb, tests, doc and design.json
++                       in ``$(BUILD)/eco/src``. Fails if a patch does not
++                       apply without fuzz
++``eco-bench``          Every run of the bench on the patched copy
++``eco-synth``          Patched top through the top's synthesis stage into
++                       ``$(BUILD)/eco/synth``, the netlist that the ECO's
++                       equivalence check reads
++``eco-synth-frozen``   The frozen top through the same stage
++``eco-source-bad``     A patch whose context has moved, which must fail
++``eco-bench-bad``      The patched bench on the frozen RTL, which must fail
++=====================  ====================================================
