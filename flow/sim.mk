@@ -169,13 +169,15 @@ mutant-proof-15-wait: mutant-proof-15-pointer
 
 # Mutant 15 changes the arbiter's grants, and an arbiter that grants a
 # slot's read while its write waits breaks the slot check. Each proof must
-# end in a counterexample, not in a pass or a time-out.
+# end in a counterexample, not in a pass or a time-out. dprove names the
+# counterexample by its frame or by its verdict line, whichever it prints
+# last.
 mutant-proof-bad:
 	@mkdir -p $(MUTANT_DIR)
 	if $(MUTANT_PROOF) --patch $(MUTANT_CASES)/15.patch --miter tb/proof/arbiter_miter.sv \
 	  --out $(MUTANT_DIR)/proof_15 $(ARBITER_FILES) > $(MUTANT_DIR)/proof_15.log; then exit 1; fi
-	grep -qi "Networks are not equivalent" $(MUTANT_DIR)/proof_15.log
+	grep -qiE "^MUTANT PROOF FAIL: (Networks are not equivalent|was asserted in frame)" $(MUTANT_DIR)/proof_15.log
 	if $(MUTANT_PROOF) --multiclock --design-patch $(MUTANT_CASES)/read_without_write.patch \
 	  --miter tb/proof/slot_read_check.sv --out $(MUTANT_DIR)/proof_slot_bad $(SLOT_FILES) \
 	  > $(MUTANT_DIR)/proof_slot_bad.log; then exit 1; fi
-	grep -qi "Networks are not equivalent" $(MUTANT_DIR)/proof_slot_bad.log
+	grep -qiE "^MUTANT PROOF FAIL: (Networks are not equivalent|was asserted in frame)" $(MUTANT_DIR)/proof_slot_bad.log
