@@ -22,6 +22,7 @@ include flow/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
 include eco/source.mk
+include eco/layout.mk
 
 .PHONY: all ci
 all: part top

@@ -1,0 +1,788 @@
+# ============================================================================
+# top_ovfl.tcl : OVFL register and new ID on the routed top
+# ============================================================================
+
+# The register OVFL (word 7, address 0x01C) holds one flag a partition.
+# Flag p is set in a cycle in which the event counter 4 (overflow) of
+# partition p counts, cleared by an AXI write with data bit p at 1 (set
+# wins), and reset by the core reset alone. ID reads 0x53574C02. Every cell
+# that the change needs is added to the routed database of make top, and
+# no cell of that database moves, changes size or loses a pin.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source_env_var_if_exists PRE_FINAL_REPORT_TCL
+source $::env(TOP_CLOCK_MEASURE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set start_time [clock seconds]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set flavour        ASAP7_75t_L
+set hold_margin    10.0 ;# ps at FF, the flow's HOLD_SLACK_MARGIN
+set setup_margin   20.0 ;# ps at SS, kept for the wires that routing adds
+set chain_cell     BUFx2_ASAP7_75t_R
+set chain_fast     10.0 ;# ps, least delay of one chain buffer at FF
+set chain_slow     30.0 ;# ps, delay of one chain buffer at SS
+set flag_count     4
+
+proc timing_summary {label} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    utl::info FLW 1001 [format "ovfl %s %s: setup WNS %s TNS %s, hold WNS %s" $label $name \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+  }
+}
+
+timing_summary before
+
+# ----------------------------------------------------------------------------
+# Registers of the synthesized netlist
+# ----------------------------------------------------------------------------
+# Yosys appends the flop kind to a register's name ($_DFFE_PP_ and the
+# like) and the database escapes its brackets, so registers are looked up
+# by their plain names.
+proc plain_name {name} {
+  return [regsub {\$.*$} [string map {\\ ""} $name] ""]
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    dict set registers [plain_name [$inst getName]] $inst
+  }
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    utl::error FLW 1002 "ovfl: no register $name in the database"
+  }
+  return [dict get $registers $name]
+}
+
+# Every flop has QN only, so the logic below reads inverted register values.
+proc inverted {name} {
+  set net [[[register $name] findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 1003 "ovfl: register $name drives nothing"
+  }
+  return $net
+}
+
+# The flags take the names that synthesis of the changed RTL gives them:
+# the registers of that netlist which the database lacks.
+set handle [open $::env(ECO_SYNTH)]
+set synth_text [read $handle]
+close $handle
+set flag_names {}
+foreach {match name} [regexp -all -inline {\n\s*DFF\S+\s+\\(\S+)\s*\(} $synth_text] {
+  if {![dict exists $registers [plain_name $name]]} {
+    lappend flag_names $name
+  }
+}
+set flag_names [lsort -integer -index 0 [lmap name $flag_names {
+  if {![regexp {\[([0-9]+)\]$} [plain_name $name] match index]} {
+    set index -1
+  }
+  list $index $name
+}]]
+if {[lmap entry $flag_names {lindex $entry 0}] ne {0 1 2 3}} {
+  utl::error FLW 1004 "ovfl: $::env(ECO_SYNTH) holds [llength $flag_names] registers that\
+    the database lacks, $flag_count expected: $flag_names"
+}
+set flag_names [lmap entry $flag_names {lindex $entry 1}]
+utl::info FLW 1005 "ovfl: new registers [join $flag_names {, }]"
+
+# ----------------------------------------------------------------------------
+# State before the change
+# ----------------------------------------------------------------------------
+proc place_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms "PIN/[$bterm getName]"
+  }
+  return [lsort $terms]
+}
+
+set placed_before [dict create]
+set terms_before [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]
+      || [string match DECAP* [[$inst getMaster] getName]]} continue
+  dict set placed_before [$inst getName] [place_state $inst]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terms_before [$net getName] [net_terms $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# A chain is followed from its scan_in port through SI pins and the
+# buffers between them, and its top flops are counted up to the partition
+# pin or lockup latch that ends the segment.
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" || ($master eq "swl_part" && [string match scan_in* $pin])
+          || ([string match DLL* $master] && $pin eq "D")} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_lengths {} {
+  set block [ord::get_db_block]
+  set lengths {}
+  for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+    set count 0
+    set net [$port getNet]
+    while 1 {
+      set next [chain_next $net]
+      if {[llength $next] != 1} {
+        utl::error FLW 1006 "ovfl: scan_in\[$index\] reaches [llength $next] scan inputs after $count flops"
+      }
+      set iterm [lindex $next 0]
+      if {[[$iterm getMTerm] getName] ne "SI"} break
+      incr count
+      set net [[[$iterm getInst] findITerm QN] getNet]
+    }
+    lappend lengths $count
+  }
+  return $lengths
+}
+
+set chains_before [chain_lengths]
+utl::info FLW 1007 "ovfl: top scan segments before: [join $chains_before { }]"
+
+# ----------------------------------------------------------------------------
+# Cell creation
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean place of the registers it serves, and
+# legalization puts it on the nearest free sites.
+set new_cells {}
+
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# gate KIND NAME ANCHORS PIN NET ...: a cell of the given kind whose output
+# drives a new net of its own name
+proc gate {kind name anchors args} {
+  global block db flavour new_cells
+  set master [$db findMaster ${kind}_$flavour]
+  if {$master eq "NULL"} {
+    utl::error FLW 1008 "ovfl: no master ${kind}_$flavour"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $args {
+    [$inst findITerm $pin] connect $net
+  }
+  set output [odb::dbNet_create $block $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $inst setLocation {*}[centre_of $anchors]
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+  return $output
+}
+
+# ----------------------------------------------------------------------------
+# Address decode and access strobes
+# ----------------------------------------------------------------------------
+set word_registers {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend word_registers [register "u_control.held_word\[$bit\]"]
+}
+set word_n [lmap bit {0 1 2 3 4 5 6 7 8 9} {inverted "u_control.held_word\[$bit\]"}]
+
+# link_state[2] is the EXECUTE state of the handshake (one-hot after FSM
+# recoding: bit 0 IDLE, bit 1 ACK), the enable of response and
+# response_data.
+set execute_n [inverted "u_control.link_state\[2\]"]
+set write_n   [inverted "u_control.held_write"]
+set full_n    [inverted "u_control.held_full"]
+set control   [concat $word_registers [list [register "u_control.link_state\[2\]"] \
+                 [register "u_control.held_write"] [register "u_control.held_full"]]]
+
+set upper_low   [gate AND4x1 ovfl_word_upper_low $word_registers \
+                   A [lindex $word_n 3] B [lindex $word_n 4] C [lindex $word_n 5] D [lindex $word_n 6]]
+set upper_high  [gate AND3x1 ovfl_word_upper_high $word_registers \
+                   A [lindex $word_n 7] B [lindex $word_n 8] C [lindex $word_n 9]]
+set upper_zero  [gate AND2x2 ovfl_word_upper_zero $word_registers A $upper_low B $upper_high]
+set low_seven   [gate NOR3x1 ovfl_word_low_seven $word_registers \
+                   A [lindex $word_n 0] B [lindex $word_n 1] C [lindex $word_n 2]]
+set low_zero    [gate AND3x1 ovfl_word_low_zero $word_registers \
+                   A [lindex $word_n 0] B [lindex $word_n 1] C [lindex $word_n 2]]
+set is_ovfl     [gate AND2x2 ovfl_word_match $word_registers A $upper_zero B $low_seven]
+
+set execute     [gate INVx1 ovfl_execute $control A $execute_n]
+set read_select [gate AND2x2 ovfl_read_select $control A $execute B $write_n]
+set write_select [gate NOR2x1 ovfl_write_select $control A $execute_n B [gate INVx1 ovfl_write $control A $write_n]]
+
+set read_ovfl_n [gate NAND2x1 ovfl_read_match_n $control A $read_select B $is_ovfl]
+set read_id_n   [gate NAND3x1 ovfl_read_id_n $control A $read_select B $upper_zero C $low_zero]
+set read_id     [gate INVx1 ovfl_read_id $control A $read_id_n]
+set access_n    [gate NAND2x1 ovfl_access_n $control A $execute B $is_ovfl]
+set write_ovfl_n [gate NAND2x1 ovfl_write_match_n $control A $write_select B $is_ovfl]
+set clear_all   [gate NOR2x1 ovfl_clear $control A $write_ovfl_n B $full_n]
+set refused     [gate AND2x2 ovfl_write_refused $control A $write_select B $full_n]
+
+# ----------------------------------------------------------------------------
+# Flags
+# ----------------------------------------------------------------------------
+# Inverted, the flag's next state is
+#   next = reset_n & (set | (flag & !(clear & data[p])))
+#        = !(!reset_n | (set_n & (flag_n | (clear & data[p]))))
+# which is one AOI21 after one AO21.
+set reset_n_inverted [inverted "u_reset.core_reset_n"]
+set reset_register   [register "u_reset.core_reset_n"]
+set scan_master      [$db findMaster SDFHx1_$flavour]
+set flags {}
+set flag_n_nets {}
+for {set p 0} {$p < $flag_count} {incr p} {
+  set counts [lmap k {0 1 2 3} {register "u_merge.count_overflow\[[expr {4 * $p + $k}]\]"}]
+  set count_n [lmap k {0 1 2 3} {inverted "u_merge.count_overflow\[[expr {4 * $p + $k}]\]"}]
+  set data_register [register "u_control.held_data\[$p\]"]
+  set data_n [inverted "u_control.held_data\[$p\]"]
+  set anchors [concat $counts [list $data_register [register "u_control.response_data\[$p\]"]]]
+
+  set name [lindex $flag_names $p]
+  set flag [odb::dbInst_create $block $scan_master [string map {\[ \\\[ \] \\\]} $name]]
+  set flag_n [odb::dbNet_create $block ovfl_flag_n_$p]
+  [$flag findITerm QN] connect $flag_n
+  $flag setLocation {*}[centre_of $anchors]
+  $flag setPlacementStatus PLACED
+  lappend new_cells $flag
+  lappend flags $flag
+  lappend flag_n_nets $flag_n
+
+  set idle_n  [gate AND4x1 ovfl_idle_n_$p $anchors \
+                 A [lindex $count_n 0] B [lindex $count_n 1] C [lindex $count_n 2] D [lindex $count_n 3]]
+  set data    [gate INVx1 ovfl_data_$p $anchors A $data_n]
+  set lose    [gate AO21x1 ovfl_lose_$p $anchors A1 $clear_all A2 $data B $flag_n]
+  set next    [gate AOI21x1 ovfl_next_$p [concat $anchors [list $reset_register]] \
+                 A1 $idle_n A2 $lose B $reset_n_inverted]
+  [$flag findITerm D] connect $next
+}
+
+# ----------------------------------------------------------------------------
+# Read data and response
+# ----------------------------------------------------------------------------
+# The new terms join at the D pin of each response register. Word 7 was
+# unmapped, so its old read data is 0 and its old response DECERR (3).
+proc splice {register_name} {
+  set inst [register $register_name]
+  set pin [$inst findITerm D]
+  set old [$pin getNet]
+  $pin disconnect
+  return [list $inst $pin $old]
+}
+
+for {set p 0} {$p < $flag_count} {incr p} {
+  lassign [splice "u_control.response_data\[$p\]"] inst pin old
+  set value [gate NOR2x1 ovfl_read_flag_$p [list $inst] A $read_ovfl_n B [lindex $flag_n_nets $p]]
+  switch $p {
+    0 {
+      # ID bit 0 turns from 1 to 0
+      set next [gate AO21x1 ovfl_read_data_$p [list $inst] A1 $old A2 $read_id_n B $value]
+    }
+    1 {
+      # ID bit 1 turns from 0 to 1
+      set next [gate OR3x1 ovfl_read_data_$p [list $inst] A $old B $read_id C $value]
+    }
+    default {
+      set next [gate OR2x2 ovfl_read_data_$p [list $inst] A $old B $value]
+    }
+  }
+  $pin connect $next
+}
+
+# OKAY for a read or a full write of OVFL, SLVERR (2) for a partial write
+lassign [splice "u_control.response\[0\]"] inst pin old
+$pin connect [gate AND2x2 ovfl_response_0 [list $inst] A $old B $access_n]
+lassign [splice "u_control.response\[1\]"] inst pin old
+$pin connect [gate OA21x2 ovfl_response_1 [list $inst] A1 $access_n A2 $refused B $old]
+
+utl::info FLW 1009 "ovfl: [llength $new_cells] cells added for the function"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Fillers are lifted so that the new cells find free sites, and put back
+# once the new nets are routed.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# place_new CELLS: legalize the given cells, every other instance locked
+proc place_new {cells} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+place_new $new_cells
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+# Each flag hangs on the core_clk leaf whose driver is nearest to it.
+set leaves [dict create]
+foreach cell [all_registers -clock core_clk -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves [$net getName] [list $net [$iterm getInst]]
+    }
+  }
+}
+
+proc distance {first second} {
+  lassign [centre_of [list $first]] x1 y1
+  lassign [centre_of [list $second]] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set flag_leaves {}
+foreach flag $flags {
+  set best ""
+  dict for {name entry} $leaves {
+    lassign $entry net driver
+    set gap [distance $flag $driver]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net $driver]
+    }
+  }
+  lassign $best gap net driver
+  [$flag findITerm CLK] connect $net
+  lappend flag_leaves $net
+  utl::info FLW 1010 [format "ovfl: %s on leaf %s (driver %s, %.1f um away)" [$flag getName] \
+    [$net getName] [$driver getName] [expr {double($gap) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan stitch
+# ----------------------------------------------------------------------------
+# The flags go into the chain right after the core_clk scan flop nearest
+# to them, ordered from that flop onwards by distance, and take its scan
+# enable net.
+set neighbour ""
+set flag_centre [centre_of $flags]
+foreach cell [all_registers -clock core_clk -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm SI] eq "NULL" || [lsearch -exact $flags $inst] >= 0} continue
+  lassign [centre_of [list $inst]] x y
+  set gap [expr {abs($x - [lindex $flag_centre 0]) + abs($y - [lindex $flag_centre 1])}]
+  if {$neighbour eq "" || $gap < [lindex $neighbour 0]} {
+    set neighbour [list $gap $inst]
+  }
+}
+set neighbour [lindex $neighbour 1]
+set successor [chain_next [[$neighbour findITerm QN] getNet]]
+if {[llength $successor] != 1} {
+  utl::error FLW 1011 "ovfl: [$neighbour getName] leads to [llength $successor] scan inputs"
+}
+set successor [lindex $successor 0]
+set chain_net [$successor getNet]
+$successor disconnect
+
+set order {}
+set previous $neighbour
+set left $flags
+while {[llength $left]} {
+  set nearest [lindex [lsort -integer -index 0 [lmap flag $left {list [distance $previous $flag] $flag}]] 0 1]
+  lappend order $nearest
+  set left [lsearch -all -inline -not -exact $left $nearest]
+  set previous $nearest
+}
+
+set enable_net [[$neighbour findITerm SE] getNet]
+foreach flag $order {
+  [$flag findITerm SI] connect $chain_net
+  [$flag findITerm SE] connect $enable_net
+  set chain_net [[$flag findITerm QN] getNet]
+}
+$successor connect $chain_net
+utl::info FLW 1012 "ovfl: flags stitched after [$neighbour getName] into\
+  [[$successor getInst] getName]/[[$successor getMTerm] getName]"
+
+set chains_after [chain_lengths]
+utl::info FLW 1013 "ovfl: top scan segments after: [join $chains_after { }]"
+
+# ----------------------------------------------------------------------------
+# Timing of the new logic
+# ----------------------------------------------------------------------------
+# The new endpoints are the flags' D and SI pins and the D pins of the
+# spliced response registers. Old cells and nets are dont_touch while the
+# resizer works, so that it sizes and swaps the new cells alone.
+# The database names carry escaped brackets, which get_pins takes as
+# plain characters.
+proc sta_pin {inst pin} {
+  set found [get_pins -quiet "[$inst getName]/$pin"]
+  if {[llength $found] != 1} {
+    utl::error FLW 1030 "ovfl: no timing pin [$inst getName]/$pin"
+  }
+  return $found
+}
+
+set endpoints {}
+foreach flag $flags {
+  lappend endpoints [sta_pin $flag D] [sta_pin $flag SI]
+}
+foreach name {u_control.response_data[0] u_control.response_data[1] u_control.response_data[2]
+              u_control.response_data[3] u_control.response[0] u_control.response[1]} {
+  lappend endpoints [sta_pin [register $name] D]
+}
+
+proc path_slack {pin delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc endpoint_report {label} {
+  global endpoints
+  foreach pin $endpoints {
+    utl::info FLW 1014 [format "ovfl %s %s: setup %.1f ps, hold %.1f ps" $label [get_full_name $pin] \
+      [path_slack $pin max] [path_slack $pin min]]
+  }
+}
+
+# New nets carry no parasitics until they are routed, which the setup
+# margin allows for.
+endpoint_report placed
+
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend touched $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $terms_before [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend touched $net
+  }
+}
+set worst_setup [tcl::mathfunc::min {*}[lmap pin $endpoints {path_slack $pin max}]]
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -verbose
+}
+foreach object $touched {
+  $object setDoNotTouch 0
+}
+
+# Hold is mended by chains of buffers at the endpoint pin, as in the
+# flow's mode stage, so that no other load of the net is delayed.
+set chain_index 0
+foreach pin $endpoints {
+  set hold [path_slack $pin min]
+  set setup [path_slack $pin max]
+  if {$hold eq "" || $hold >= $hold_margin} continue
+  set need [expr {int(ceil(($hold_margin - $hold) / $chain_fast))}]
+  set room [expr {int(floor(($setup - $setup_margin) / $chain_slow))}]
+  set count [expr {min($need, $room)}]
+  if {$count < $need} {
+    utl::warn FLW 1015 "ovfl: [get_full_name $pin] misses hold by [format %.1f $hold] ps\
+      with [format %.1f $setup] ps of setup: $count of $need chain buffers"
+  }
+  lassign [centre_of [list [[sta::sta_to_db_pin $pin] getInst]]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr chain_index
+    insert_buffer -buffer_cell $chain_cell -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ovfl_hold_$chain_index -net_name ovfl_hold_net_$chain_index
+  }
+}
+utl::info FLW 1016 "ovfl: $chain_index hold buffers on the new endpoints"
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+place_new $added
+endpoint_report repaired
+
+# ----------------------------------------------------------------------------
+# Unchanged cells
+# ----------------------------------------------------------------------------
+set moved 0
+dict for {name state} $placed_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [place_state $inst] ne $state} {
+    utl::warn FLW 1017 "ovfl: $name moved, changed or is gone"
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 1018 "ovfl: $moved cells of the start database changed"
+}
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]} {
+    dict set rerouted $name $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 1020 "ovfl: [dict size $rerouted] nets to route again: [join [lsort [dict keys $rerouted]] {, }]"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# The router can stop on a pin without an access point (DRT-1231), often
+# on a net that kept its wires. The nets it names lose their wires too and
+# the route starts again, for up to three rounds.
+set route_args [list -output_drc $::env(REPORTS_DIR)/ovfl_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+
+proc pin_net {name} {
+  global block
+  if {[string match PIN/* $name]} {
+    set term [$block findBTerm [string range $name 4 end]]
+    return [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  }
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+set routed 0
+for {set round 1} {$round <= 3 && !$routed} {incr round} {
+  set round_start [clock seconds]
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    set routed 1
+    utl::info FLW 1021 [format "ovfl: detailed route finished in round %d (%.1f min)" \
+      $round [expr {([clock seconds] - $round_start) / 60.0}]]
+    break
+  }
+  set blocked [dict create]
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set net [pin_net $pin]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set blocked [$net getName] $net
+    }
+  }
+  if {[dict size $blocked] == 0} {
+    utl::error FLW 1022 "ovfl: detailed route stopped without naming a pin ($message)"
+  }
+  dict for {name net} $blocked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted $name $net
+  }
+  utl::warn FLW 1023 "ovfl: round $round stopped on pins without access points, nets freed:\
+    [join [dict keys $blocked] {, }]"
+}
+if {!$routed} {
+  utl::error FLW 1024 "ovfl: detailed route did not finish in three rounds"
+}
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+# Fill goes back after the route, as in the flow. Every filler that no new
+# cell overlaps is put back under its own name, and the rest of an
+# overlapped filler's span is filled again with fillers of its flavour,
+# widest first. filler_placement is not used because it places over the
+# fillers that were put back.
+set spacers [lsort -integer -decreasing -index 0 [lmap name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  list [$master getWidth] $master
+}]]
+
+set restored 0
+set refilled 0
+foreach entry $fillers {
+  lassign $entry name master x y orient
+  set x_high [expr {$x + [$master getWidth]}]
+  set y_high [expr {$y + [$master getHeight]}]
+  set spans {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x_high && [$box xMax] > $x && [$box yMin] < $y_high && [$box yMax] > $y} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {[llength $spans] == 0} {
+    set filler [odb::dbInst_create $block $master $name]
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    $filler setPlacementStatus PLACED
+    incr restored
+    continue
+  }
+
+  regexp {_(ASAP7_\S+)$} [$master getName] match suffix
+  set gaps {}
+  set from $x
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $from} {
+      lappend gaps [list $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < $x_high} {
+    lappend gaps [list $from $x_high]
+  }
+  foreach gap $gaps {
+    lassign $gap from to
+    foreach spacer $spacers {
+      lassign $spacer width spacer_master
+      if {![string match *_$suffix [$spacer_master getName]]} continue
+      while {$from + $width <= $to} {
+        set filler [odb::dbInst_create $block $spacer_master OVFL_FILLER_[incr refilled]]
+        $filler setOrient $orient
+        $filler setLocation $from $y
+        $filler setPlacementStatus PLACED
+        incr from $width
+      }
+    }
+    if {$from != $to} {
+      utl::error FLW 1031 "ovfl: a gap of [expr {$to - $from}] dbu is left in the row at y $y"
+    }
+  }
+}
+global_connect
+check_placement -verbose
+utl::info FLW 1019 "ovfl: $restored of [llength $fillers] fillers kept, $refilled placed in the gaps"
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/ovfl_antennas.log]
+if {$antennas > 0} {
+  utl::error FLW 1025 "ovfl: $antennas nets break the antenna rules"
+}
+if {![design_is_routed]} {
+  utl::error FLW 1026 "ovfl: the design has unrouted nets"
+}
+if {[detailed_route_num_drvs] > 0} {
+  utl::error FLW 1027 "ovfl: [detailed_route_num_drvs] routing violations left"
+}
+
+# Extracted parasitics of the routed change, for the figures below
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORTS_DIR)/ovfl.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(REPORTS_DIR)/ovfl.spef
+}
+endpoint_report routed
+timing_summary after
+
+foreach flag $flags leaf $flag_leaves {
+  foreach corner [sta::scenes] {
+    set others {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [lsearch -exact $flags [$iterm getInst]] >= 0} continue
+      lappend others [pin_arrival [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] core_clk $corner]
+    }
+    set arrival [pin_arrival [sta_pin $flag CLK] core_clk $corner]
+    utl::info FLW 1028 [format "ovfl clock %s %s: %.1f ps, other sinks of %s %.1f to %.1f ps" \
+      $corner [$flag getName] $arrival [$leaf getName] \
+      [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]]
+  }
+}
+
+utl::info FLW 1029 [format "ovfl: %d cells added, %d nets routed again, top scan segments %s to %s, %.1f min" \
+  [llength $added] [dict size $rerouted] [join $chains_before /] [join $chains_after /] \
+  [expr {([clock seconds] - $start_time) / 60.0}]]
+write_db $::env(ECO_OUT)
