@@ -881,17 +881,17 @@ following table at SS (mean register arrival 245.4 ps). The balanced
 arrival is the one at which the read and write slacks of the macro
 would be equal.
 
-=========  =========  =========  =========  =========  ==========
-Macro      Arrival    Read       Write      Sum        Balanced
-(way.bank) (ps)       slack (ps) slack (ps) (ps)       arrival
-=========  =========  =========  =========  =========  ==========
-0.0        +42.8      -3.8       -22.9      -26.7      +52.4
-0.1        +42.6      +7.4       -7.8       -0.4       +50.2
-1.0        +40.8      -26.1      -17.2      -43.3      +36.4
-1.1        +15.9      +5.1       -13.5      -8.4       +25.2
-2.0        +22.2      +5.4       -23.3      -17.9      +36.6
-2.1        +14.3      +29.0      -9.7       +19.3      +33.6
-=========  =========  =========  =========  =========  ==========
+==========  =========  ==========  ==========  =========  ==========
+Macro       Arrival    Read        Write       Sum        Balanced
+(way.bank)  (ps)       slack (ps)  slack (ps)  (ps)       arrival
+==========  =========  ==========  ==========  =========  ==========
+0.0         +42.8      -3.8        -22.9       -26.7      +52.4
+0.1         +42.6      +7.4        -7.8        -0.4       +50.2
+1.0         +40.8      -26.1       -17.2       -43.3      +36.4
+1.1         +15.9      +5.1        -13.5       -8.4       +25.2
+2.0         +22.2      +5.4        -23.3       -17.9      +36.6
+2.1         +14.3      +29.0       -9.7        +19.3      +33.6
+==========  =========  ==========  ==========  =========  ==========
 
 Arrivals are given against the mean register arrival. The sum is what
 no clock shift can change, and it was negative on five of the six

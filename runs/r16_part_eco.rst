@@ -76,15 +76,15 @@ The stage took 85 minutes on two threads, of which 5.7 were repair and
 global routing and 78.2 detailed routing. The detailed route is given
 pass by pass in the following table.
 
-=========================  ============  ==============
-Pass                       Time (min)    Violations
-=========================  ============  ==============
-Pin access                 5.0           \-
-0 (incremental, all tiles) 25.2          4,119
-1 (incremental, all tiles) 26.5          391
-2 (incremental, all tiles) 11.5          280
-3 (violations only)        9.7           0
-=========================  ============  ==============
+==========================  ============  ==============
+Pass                        Time (min)    Violations
+==========================  ============  ==============
+Pin access                  5.0           \-
+0 (incremental, all tiles)  25.2          4,119
+1 (incremental, all tiles)  26.5          391
+2 (incremental, all tiles)  11.5          280
+3 (violations only)         9.7           0
+==========================  ============  ==============
 
 The final report, the GDS and the stage report took three more minutes,
 and the results folder holds 6_final.odb, .gds, .spef, .v and .sdc.
