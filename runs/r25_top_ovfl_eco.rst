@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. r25_top_ovfl_eco.rst : OVFL register ECO on the routed top (draft)
+.. r25_top_ovfl_eco.rst : OVFL register ECO on the routed top
 .. ==========================================================================
 
 =====================================================
@@ -92,7 +92,13 @@ not only at the new cells, and 143 on M1 stayed through both passes.
 Trial 2 lifts fill until the route has ended, as the flow does, and
 ended its first pass in 23.5 minutes with the same 769 violations in the
 same classes and layers, so fill is not their cause. It was stopped in
-its second pass. The cause is open. R22's own route, with the same
+its second pass. The same start was then found on the partition's
+unchanged routed database (record R26): an incremental route with no
+change reads about 170 spacing violations after its first pass, because
+short M2 jogs between via pads are not read back from the database, and
+the router then rips up the nets around them. That is taken to be the
+cause here too, but the top's unchanged database was not routed to show
+it. R22's own route, with the same
 OpenROAD, ended its fourth pass with no violation, and the top's repair
 stage never routes. The partition's full repair on a routed database
 stopped alike (515 violations on R18).
@@ -106,7 +112,8 @@ stopped alike (515 violations on R18).
   files.
 * ``signoff run signoff/swl_top_ovfl.toml`` was not run, since it needs
   those files. ``signoff validate`` accepts the configuration.
-* The ECO route should next be tried with the wires of the nets that
-  cross the new cells destroyed as well, and on the original database
-  with no change, to see whether the violations come from the change at
-  all.
+* The ECO route should next be tried with the wires of every net that
+  ``drt::check_drc`` names on the start database destroyed as well, so
+  that the first pass routes them from their guides, or with every
+  signal wire destroyed and the guides followed. Either changes wires
+  on layers beyond those that [frozen] allows today.

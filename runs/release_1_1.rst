@@ -76,6 +76,17 @@ own-check steps ran on R18 and R22 in the development build at commit
 (record of R22); the release 1.0 run R21 had run ``make signoff`` whole
 from a clean checkout.
 
+The run was made on a machine of the project's kind: an AMD EPYC with
+15 cores, one thread a core, and 48 GiB. The CPU's exact model was not
+recorded. A routed database can differ from one such machine to
+another. The clean-checkout ``make signoff`` of release 1.1 on another
+machine of the same kind (15 cores, AMD EPYC) matched run R18 through
+the clock tree, but read +9.7 ps after the repair at global route
+against +10.0 ps, and its repair on the routed database stopped at
+-2.0 ps after 150 swaps (FLW-0976). This release therefore rebuilds
+equal to its record only on the machine of its run, at the thread
+counts above, and that limit stays open in the README.
+
 3. Open
 =======
 

@@ -27,8 +27,34 @@ proc eco_summary {label} {
   }
 }
 
-eco_summary before
-report_check_types -max_slew -max_capacitance -violators
+# ----------------------------------------------------------------------------
+# Vt swaps of the first session
+# ----------------------------------------------------------------------------
+# The sizing path runs in a session of its own (ECO_SIZE_STEP), which the
+# Vt-only path below starts. Its swaps are applied before the incremental
+# global route is opened, since with the router's callbacks live every
+# swapped cell's nets lose their wires.
+set sizing [expr {[env_var_exists_and_non_empty ECO_SIZE_STEP] && $::env(ECO_SIZE_STEP)}]
+if {$sizing} {
+  set block [ord::get_db_block]
+  set swapped [dict create]
+  set handle [open $::env(ECO_SWAPS)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign [split [string trim $line] " "] name master_name
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 988 "eco: cannot apply '$line'"
+    }
+    dict set swapped $name $master_name
+  }
+  close $handle
+  eco_summary "before sizing"
+} else {
+  eco_summary before
+  report_check_types -max_slew -max_capacitance -violators
+}
 set start_time [clock seconds]
 
 # ----------------------------------------------------------------------------
@@ -116,121 +142,33 @@ proc unmoved {inst} {
 record_state $block
 
 # ----------------------------------------------------------------------------
-# Vt swaps alone
+# Legalization, routing and checks
 # ----------------------------------------------------------------------------
-# With ECO_VT_ONLY set, setup is repaired by Vt swaps alone, which keep
-# every cell's footprint and wires, so nothing is routed again. On run
-# R18 the full repair stopped with 515 routing violations after its
-# second round, while its Vt swaps alone had taken setup from -14.4 to
-# +8.7 ps with hold unchanged. The stage fails if a cell moved or changed
-# its footprint, or if setup or hold is still negative.
-if {[env_var_exists_and_non_empty ECO_VT_ONLY] && $::env(ECO_VT_ONLY)} {
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) -verbose
-  eco_summary "after Vt swaps"
-
-  # The resizer's session leaves the swapped cells' nets without their
-  # wires (R18: design_is_routed failed after the swaps), so the swaps are
-  # written out and applied to the routed database in eco_apply.tcl.
-  set swaps {}
+# legalize BLOCK: unchanged cells are locked, so only new and resized cells move
+proc legalize {block} {
+  set locked {}
   foreach inst [$block getInsts] {
-    if {![unmoved $inst]} {
-      utl::error FLW 975 "eco: [$inst getName] moved or changed its footprint"
-    }
-    if {[lindex $placed_before([$inst getName]) 0] ne [$inst getMaster]} {
-      lappend swaps "[$inst getName] [[$inst getMaster] getName]"
+    if {[$inst getPlacementStatus] eq "PLACED" && [unmoved $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  foreach name [sta::scenes] {
-    set scene [sta::find_scene $name]
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-      utl::error FLW 976 "eco: Vt swaps leave negative slack at the $name corner"
-    }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  utl::info FLW 977 "eco: [llength $swaps] cells swapped to another Vt, no cell moved"
-
-  set handle [open $::env(ECO_SWAPS) w]
-  foreach swap $swaps {
-    puts $handle $swap
-  }
-  close $handle
-  utl::info FLW 974 [format "eco: stage took %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
-  exit
+  check_placement -verbose
 }
 
-# ----------------------------------------------------------------------------
-# Setup, hold and slew repair
-# ----------------------------------------------------------------------------
-# Slew and capacitance come first. repair_design stops on the global
-# routes of nets that the later repairs leave dirty (RSZ-0074).
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-
-# Vt swaps come next, since they keep every cell's footprint and wires.
-# Sizing and buffering follow only where swaps leave setup negative.
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set max_passes   $::env(ECO_MAX_PASSES)
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
-  -repair_tns 100 -max_passes $max_passes -verbose
-eco_summary "after Vt swaps"
-
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -max_passes $max_passes -verbose
-  eco_summary "after setup repair"
-}
-
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# repair_timing -hold can leave a few endpoints (RSZ-0064). Each one gets
-# a buffer of its own on the endpoint pin, for a few rounds.
-set hold_round 0
-while {[sta::worst_slack_cmd min] < 0 && $hold_round < 3} {
-  incr hold_round
-  foreach path [find_timing_paths -path_delay min -slack_max 0 \
-                  -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $path endpoint]]
-    insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_${hold_round}_[incr hold_buffers] \
-      -net_name eco_hold_net_${hold_round}_$hold_buffers
-    utl::info FLW 970 "eco: hold buffer on $pin"
-  }
-}
-if {[sta::worst_slack_cmd min] < 0} {
-  utl::error FLW 971 "eco: hold still misses by\
-    [sta::format_time [sta::worst_slack_cmd min] 1] ps after repair"
-}
-
-eco_summary repaired
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unmoved $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Nets to route again
-# ----------------------------------------------------------------------------
 # A net loses its wires when its pins changed or one of its cells moved or
 # changed footprint. With ECO_NEIGHBOUR_DISTANCE set, so do the nets of the
 # cells within that distance of a moved cell, which the moved cell can
 # deprive of access points (DRT-1231).
 #
-# Every net on a macro pin loses its wires too. The router's first three
-# passes over a routed database check each kept net in every tile, and a
-# macro pin whose access points fall outside the tile stops them
-# (DRT-1231 on nine SRAM pins in the second pass of run R16).
+# With MACRO_NETS set, every net on a macro pin loses its wires too. The
+# router's first three passes over a routed database check each kept net
+# in every tile, and a macro pin whose access points fall outside the tile
+# stops them (DRT-1231 on nine SRAM pins in the second pass of run R16).
 set dbu      [$block getDbUnitsPerMicron]
 set bin_size 5.0
 set bin      [expr {round($bin_size * $dbu)}]
@@ -239,8 +177,8 @@ if {[env_var_exists_and_non_empty ECO_NEIGHBOUR_DISTANCE]} {
   set reach [expr {round($::env(ECO_NEIGHBOUR_DISTANCE) * $dbu)}]
 }
 
-# free_changed_nets BLOCK: destroy the wires of changed nets, return them
-proc free_changed_nets {block} {
+# free_changed_nets BLOCK MACRO_NETS: destroy the wires of changed nets, return them
+proc free_changed_nets {block macro_nets} {
   global terms_before reach bin
   set moved {}
   foreach inst [$block getInsts] {
@@ -258,7 +196,7 @@ proc free_changed_nets {block} {
     }
   }
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {!$macro_nets || [[$inst getMaster] getType] ne "BLOCK"} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -318,14 +256,6 @@ proc free_changed_nets {block} {
   return $rerouted
 }
 
-free_changed_nets $block
-global_route -end_incremental
-utl::info FLW 972 [format "eco: repair and global route took %.1f min" \
-  [expr {([clock seconds] - $start_time) / 60.0}]]
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
 # Nets that kept their wires are not routed again (the router's incremental
 # mode). Its first three passes still visit every tile of the die, however
 # small the change, and they set the stage's run time.
@@ -403,29 +333,235 @@ set route_rounds 3
 if {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS]} {
   set route_rounds $::env(ECO_ROUTE_ROUNDS)
 }
-eco_route $block $route_args $route_rounds
 
-# ----------------------------------------------------------------------------
-# Antennas, fill and checks
-# ----------------------------------------------------------------------------
+# finish_route: antennas, fill and the final checks
 # The kit has no diode cell, so a violation on a rerouted net stops the
 # stage instead of being repaired here.
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-if {$antennas > 0} {
-  utl::error FLW 973 "eco: $antennas nets break the antenna rules\
-    ($::env(REPORTS_DIR)/eco_antennas.log)"
+proc finish_route {} {
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+  if {$antennas > 0} {
+    utl::error FLW 973 "eco: $antennas nets break the antenna rules\
+      ($::env(REPORTS_DIR)/eco_antennas.log)"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  if {![design_is_routed]} {
+    utl::error FLW 961 "eco: the design has unrouted nets"
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 968 "eco: [detailed_route_num_drvs] routing violations left"
+  }
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+proc worst_setup {} {
+  set worst 1.0
+  foreach name [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $name] max])}]
+  }
+  return $worst
+}
 
-if {![design_is_routed]} {
-  utl::error FLW 961 "eco: the design has unrouted nets"
+# Sizing settings in ps and passes; rounds of 0 turn the sizing path off.
+set size_rounds 0
+if {[env_var_exists_and_non_empty ECO_SIZE_ROUNDS]} {
+  set size_rounds $::env(ECO_SIZE_ROUNDS)
 }
-if {[detailed_route_num_drvs] > 0} {
-  utl::error FLW 968 "eco: [detailed_route_num_drvs] routing violations left"
+set size_below 0.0
+if {[env_var_exists_and_non_empty ECO_SIZE_BELOW]} {
+  set size_below [expr {$::env(ECO_SIZE_BELOW) * 1e-12}]
 }
+
+# ----------------------------------------------------------------------------
+# Vt swaps alone
+# ----------------------------------------------------------------------------
+# With ECO_VT_ONLY set, setup is repaired by Vt swaps alone, which keep
+# every cell's footprint and wires, so nothing is routed again. On run
+# R18 the full repair stopped with 515 routing violations after its
+# second round, while its Vt swaps alone had taken setup from -14.4 to
+# +8.7 ps with hold unchanged. The stage fails if a cell moved or changed
+# its footprint, or if hold is negative. Setup below ECO_SIZE_BELOW (0 ps
+# unless set) hands the stage to the sizing path, and without it negative
+# setup fails the stage too.
+if {!$sizing && [env_var_exists_and_non_empty ECO_VT_ONLY] && $::env(ECO_VT_ONLY)} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) -verbose
+  eco_summary "after Vt swaps"
+
+  # The resizer's session leaves the swapped cells' nets without their
+  # wires (R18: design_is_routed failed after the swaps), so the swaps are
+  # written out and applied to the routed database in eco_apply.tcl.
+  set swaps {}
+  foreach inst [$block getInsts] {
+    if {![unmoved $inst]} {
+      utl::error FLW 975 "eco: [$inst getName] moved or changed its footprint"
+    }
+    if {[lindex $placed_before([$inst getName]) 0] ne [$inst getMaster]} {
+      lappend swaps "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  set size_step [expr {$size_rounds > 0 && [worst_setup] < $size_below}]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    if {([sta::worst_slack_scene $scene max] < 0 && !$size_step)
+        || [sta::worst_slack_scene $scene min] < 0} {
+      utl::error FLW 976 "eco: Vt swaps leave negative slack at the $name corner"
+    }
+  }
+  utl::info FLW 977 "eco: [llength $swaps] cells swapped to another Vt, no cell moved"
+
+  set handle [open $::env(ECO_SWAPS) w]
+  foreach swap $swaps {
+    puts $handle $swap
+  }
+  close $handle
+
+  # The sizing session writes ECO_OUT and the swaps file again, and
+  # eco_apply.tcl then checks that database instead of applying the swaps.
+  if {$size_step} {
+    utl::info FLW 982 [format "eco: setup %s ps after the Vt swaps, cells on the failing paths\
+      are sized in a session of their own" [sta::format_time [worst_setup] 1]]
+    set ::env(ECO_SIZE_STEP) 1
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+                  -no_splash [info script] >@ stdout 2>@ stderr} message]} {
+      utl::error FLW 983 "eco: the sizing session failed ($message)"
+    }
+  }
+  utl::info FLW 974 [format "eco: stage took %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Sizing on the failing paths
+# ----------------------------------------------------------------------------
+# Cells on the paths below ECO_SETUP_MARGIN are sized up, for at most
+# ECO_SIZE_ITERATIONS moves a round, and only they move when legalized.
+# Only their nets are routed again, without the macro nets, since a round
+# touches a few cells. Each round is extracted and timed again, and the
+# rounds end when setup reaches ECO_SIZE_BELOW or ECO_SIZE_ROUNDS is spent.
+# The stage fails on negative setup or hold at any corner, on a moved cell
+# that was not sized, and on any routing check.
+if {$sizing} {
+  array set placed_start [array get placed_before]
+  define_process_corner -ext_model_index 0 X
+  set size_spef $::env(OBJECTS_DIR)/eco_size.spef
+
+  for {set round 1} {$round <= $size_rounds} {incr round} {
+    if {$round > 1} {
+      global_route -start_incremental
+      record_state $block
+    }
+    repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -repair_tns 100 -max_iterations $::env(ECO_SIZE_ITERATIONS) -verbose
+    eco_summary "sizing round $round, estimate"
+
+    legalize $block
+    free_changed_nets $block 0
+    global_route -end_incremental
+    eco_route $block $route_args $route_rounds
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $size_spef
+    file delete $::env(DESIGN_NAME).totCap
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $size_spef
+    }
+    eco_summary "sizing round $round, extracted"
+    if {[worst_setup] >= $size_below} break
+  }
+  finish_route
+
+  set sized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists placed_start($name)]} {
+      utl::error FLW 984 "eco: $name is new after sizing"
+    }
+    lassign $placed_start($name) master x y orient
+    if {$master ne [$inst getMaster]} {
+      dict set swapped $name [[$inst getMaster] getName]
+      incr sized
+    } elseif {[place_state $inst] ne $placed_start($name)} {
+      utl::error FLW 975 "eco: $name moved but was not sized"
+    }
+  }
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      utl::error FLW 985 "eco: sizing leaves negative slack at the $name corner after\
+        [expr {min($round, $size_rounds)}] rounds"
+    }
+  }
+  if {[worst_setup] < $size_below} {
+    utl::warn FLW 986 "eco: setup is still short of ECO_SIZE_BELOW after $size_rounds rounds"
+  }
+  utl::info FLW 987 "eco: $sized cells sized, [dict size $swapped] cells in the swaps file"
+
+  set handle [open $::env(ECO_SWAPS) w]
+  dict for {name master_name} $swapped {
+    puts $handle "$name $master_name"
+  }
+  close $handle
+  utl::info FLW 974 [format "eco: sizing session took %.1f min" \
+    [expr {([clock seconds] - $start_time) / 60.0}]]
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Setup, hold and slew repair
+# ----------------------------------------------------------------------------
+# Slew and capacitance come first. repair_design stops on the global
+# routes of nets that the later repairs leave dirty (RSZ-0074).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# Vt swaps come next, since they keep every cell's footprint and wires.
+# Sizing and buffering follow only where swaps leave setup negative.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set max_passes   $::env(ECO_MAX_PASSES)
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
+  -repair_tns 100 -max_passes $max_passes -verbose
+eco_summary "after Vt swaps"
+
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_passes $max_passes -verbose
+  eco_summary "after setup repair"
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# repair_timing -hold can leave a few endpoints (RSZ-0064). Each one gets
+# a buffer of its own on the endpoint pin, for a few rounds.
+set hold_round 0
+while {[sta::worst_slack_cmd min] < 0 && $hold_round < 3} {
+  incr hold_round
+  foreach path [find_timing_paths -path_delay min -slack_max 0 \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
+      -buffer_name eco_hold_${hold_round}_[incr hold_buffers] \
+      -net_name eco_hold_net_${hold_round}_$hold_buffers
+    utl::info FLW 970 "eco: hold buffer on $pin"
+  }
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  utl::error FLW 971 "eco: hold still misses by\
+    [sta::format_time [sta::worst_slack_cmd min] 1] ps after repair"
+}
+
+eco_summary repaired
+
+legalize $block
+free_changed_nets $block 1
+global_route -end_incremental
+utl::info FLW 972 [format "eco: repair and global route took %.1f min" \
+  [expr {([clock seconds] - $start_time) / 60.0}]]
+
+eco_route $block $route_args $route_rounds
+finish_route
 
 utl::info FLW 974 [format "eco: stage took %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
 write_db $::env(ECO_OUT)

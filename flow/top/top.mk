@@ -244,8 +244,11 @@ TOP_ECO_ORFS     = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/top/config.
                    TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS)
 
 # Margins in percent of the slew and capacitance limits, and in ps of setup.
+# Where the Vt swaps leave setup negative, the cells on the failing paths
+# are sized as in the partition.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_MAX_PASSES=100 \
-                    ECO_ROUTE_ROUNDS=3 ECO_VT_ONLY=1
+                    ECO_ROUTE_ROUNDS=3 ECO_VT_ONLY=1 ECO_SIZE_ROUNDS=2 \
+                    ECO_SIZE_ITERATIONS=20
 
 # Results of an earlier run are removed first, and the stage fails unless
 # it writes every one of these files, so that a stopped run never leaves a
