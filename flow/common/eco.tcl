@@ -390,6 +390,43 @@ if {!$sizing && [env_var_exists_and_non_empty ECO_VT_ONLY] && $::env(ECO_VT_ONLY
     -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) -verbose
   eco_summary "after Vt swaps"
 
+  # Hold is mended by slower Vt flavours on the failing paths, which keep
+  # footprints and wires as well. Run R27 routed with hold 0.2 ps short at
+  # FF on a scan input path, where the repair at global route had kept its
+  # margin on the estimate. A swap stands only if setup keeps the margin
+  # or, below it, the slack it had.
+  set setup_keep [expr {min([sta::worst_slack_cmd max], $::env(ECO_SETUP_MARGIN) * 1e-12)}]
+  for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
+    set hold_paths {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [get_property $cell ref_name]]} continue
+        lappend cells [list [get_full_name $cell] [get_property $cell ref_name]]
+      }
+      lappend hold_paths $cells
+    }
+    foreach cells $hold_paths {
+      foreach cell $cells {
+        lassign $cell name master
+        set slower [regsub {_ASAP7_75t_L$} [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L}] {_ASAP7_75t_R}]
+        if {$slower eq $master || [[ord::get_db] findMaster $slower] eq "NULL"} continue
+        replace_cell $name $slower
+        if {[sta::worst_slack_cmd max] < $setup_keep} {
+          replace_cell $name $master
+          continue
+        }
+        utl::info FLW 978 "eco: hold swap $name $master to $slower"
+        break
+      }
+    }
+  }
+  eco_summary "after hold swaps"
+
   # The resizer's session leaves the swapped cells' nets without their
   # wires (R18: design_is_routed failed after the swaps), so the swaps are
   # written out and applied to the routed database in eco_apply.tcl.
