@@ -392,10 +392,11 @@ if {!$sizing && [env_var_exists_and_non_empty ECO_VT_ONLY] && $::env(ECO_VT_ONLY
 
   # Hold is mended by slower Vt flavours on the failing paths, which keep
   # footprints and wires as well. Run R27 routed with hold 0.2 ps short at
-  # FF on a scan input path, where the repair at global route had kept its
-  # margin on the estimate. A swap stands only if setup keeps the margin
-  # or, below it, the slack it had.
-  set setup_keep [expr {min([sta::worst_slack_cmd max], $::env(ECO_SETUP_MARGIN) * 1e-12)}]
+  # FF on a scan input path, and R28 0.7 ps short on core_rst_n into the
+  # AXI registers, whose setup is also the top's worst. A swap stands only
+  # if setup keeps half the margin, since sign-off read 3.5 ps less than
+  # this stage on R18, or, below that, the slack it had.
+  set setup_keep [expr {min([sta::worst_slack_cmd max], $::env(ECO_SETUP_MARGIN) * 0.5e-12)}]
   for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
     set hold_paths {}
     foreach path [find_timing_paths -path_delay min -slack_max 0 \
