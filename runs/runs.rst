@@ -44,6 +44,13 @@ R21   swl_top     3       routed, Vt    +10.9  0.0       +7.1       0         0 
 R22   swl_top     3       routed, Vt    +10.2  0.0       +3.0       0         0    26,610 placed, timed views
 R23   swl_part    3       routed, Vt    +5.2   0.0       +5.3       0         0    40,578 placed, release, = R18
 R23   swl_top     3       routed, Vt    +10.2  0.0       +3.0       0         0    26,610 placed, release, = R22
+R24   both        3       GR vs routed  \-     \-        \-         \-        \-   R23 and R22 read, no build
+R25   swl_top     3       ECO route     \-     \-        \-         \-        769  OVFL change on R22, stopped
+R26   swl_part    3       ECO sizing    +10.1  \-        +1.8       \-        347  2 cells on R18, stopped
+R27   swl_part    3       routed        -2.0   -0.006    -0.2       0         0    40,711 placed, clean clone
+R27   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    49 swaps, hold swaps
+R28   swl_top     3       routed        -4.5   -0.011    -0.7       0         0    26,643 placed, views of R18
+R28   swl_top     3       routed, Vt    +10.4  0.0       +3.8       0         0    37 swaps, hold swaps
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -53,4 +60,6 @@ Each run of the table has a record in this folder, named after its run
 number, with the tool's lines, the diagnosis and the fix that followed.
 The release run R21, a ``make signoff`` from a clean checkout, is
 recorded in release_1_0.rst, and the release run R23 of release 1.1 in
-release_1_1.rst.
+release_1_1.rst. R26's sizing figure is the estimate before its route,
+and R25's and R26's DRC figures are the router's after its first pass,
+before each run was stopped.

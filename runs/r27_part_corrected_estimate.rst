@@ -1,0 +1,85 @@
+.. ==========================================================================
+.. r27_part_corrected_estimate.rst : partition on the corrected route estimate
+.. ==========================================================================
+
+================================================================
+R27: partition from a clean checkout on the corrected estimate
+================================================================
+
+1. Run
+======
+
+R27 rebuilds the partition from a clean clone of commit 867cbf8, with
+the build folder on the local cache, by ``make part`` with no other
+argument. That commit pins the partition to eight threads, reads the
+signal layers' RC for the global-route estimate from
+``flow/common/route_rc.tcl`` (record R24) and has the repair after
+global routing keep 15 ps of setup instead of 10. The machine is an AMD
+EPYC with 15 cores, one thread a core, and 48 GiB. Other runs shared it
+(load 11 to 18), so the times below are longer than on an idle machine.
+
+Synthesis, floorplan, placement and the clock tree gave the figures of
+run R23 (equal to R18): the same synthesized netlist by checksum, and
+the same placement and tree reports (setup -14.7 ps, TNS -87.2 ps and
+hold -44.3 ps at FF after the tree, 39,578 cells).
+
+2. Global route and detailed route
+==================================
+
+The estimate that the repair starts from is 10.8 ps worse than R23's
+and has 105 more failing endpoints, as record R24 predicted for the SRAM
+pins. The repair took 58 minutes against 17 and stopped short of its
+margin:
+
+::
+
+    repair_timing -setup_margin 15 -hold_margin 10 -repair_tns 100 -verbose
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -114.046 | ... |    393
+      final |      12 |    1422 |       81 |      2 |   124 |    +0.2% |    4.106 | ... |     16
+    [INFO RSZ-0051] Resized 1422 instances: 223 up, 2 up match, 0 down, 1197 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+It held WNS near -16 ps for about 1,300 moves, and its last pass took it
+to +4.1 ps with 1,197 Vt swaps in all. Hold repair then inserted 696
+buffers to +10.0 ps. The detailed route took 45 minutes and ended with
+no violation. The figures of each stage are compared with R23's in the
+following table (SS with OCV for setup, FF for hold).
+
+=================================  ==============  ==============
+Figure                             R23 (= R18)     R27
+=================================  ==============  ==============
+Estimate before the repair         -103.2 ps       -114.0 ps
+Estimate after the repair          +9.7 ps         +4.1 ps
+Routed, setup WNS                  -14.4 ps        -2.0 ps
+Routed, setup TNS                  -146.2 ps       -5.5 ps
+Routed, hold WNS at FF             +1.8 ps         -0.2 ps
+Cells                              40,578          40,711
+SLVT share                         13.4%           14.8%
+=================================  ==============  ==============
+
+The routed partition is within 5 ps of setup at SS before its repair
+stage, against 14.4 ps short before. Of the 4.1 ps that the estimate
+promised, 6.1 ps were lost in routing, inside the spread of record R24.
+The worst routed path now ends on a hazard slot register
+(``u_hazard.g_slot[6].u_slot.carried_q[43]``), not on an SRAM pin.
+
+3. Repair on the routed database
+================================
+
+The Vt swaps of commit 867cbf8 took setup to +10.0 ps, but the stage
+stopped on hold, which no swap of that stage could mend:
+
+::
+
+    [INFO FLW-0960] eco after Vt swaps slow: setup WNS 10.0 TNS 0.0, hold WNS 16.9
+    [INFO FLW-0960] eco after Vt swaps fast: setup WNS 265.0 TNS 0.0, hold WNS -0.2
+    [ERROR FLW-0976] eco: Vt swaps leave negative slack at the fast corner
+
+The miss is on a scan input path, ``scan_in[3]`` through two hold
+buffers and the input buffer to the SI pin of ``walk_index[6]``, which
+the repair at global route had left at its 10 ps hold margin on the
+estimate. The corrected estimate gives the wires more capacitance, which
+is pessimistic for setup and optimistic for hold. The stage now swaps
+cells of each failing hold path to a slower Vt where setup keeps half
+its margin (commits 523a178 and accdc6a), and the clone was pulled to
+accdc6a for the rest of the run.

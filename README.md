@@ -25,30 +25,38 @@ and east edges around the hazard slots.
 
 ## Status
 
-Both levels are signed off, and every own check and every hand-off check
-passes. `signoff` gives SIGNOFF PASS on the table partition `swl_part`
-(run R18 after its Vt repair on the routed database) and on the top
-`swl_top` (run R22, built on the partition views with timed output arcs
-and repaired by Vt swaps on its routed database). `make handoff` passes
-at both levels: the delivered files are those that sign-off judged, the
-LEF matches the layout, and every arc of each timing view and its early
-twin lies within 0.11 ps of flat timing (2 ps allowed).
+The released design is release 1.1 (commit ba6f072): the table partition
+`swl_part` of run R18 and the top `swl_top` of run R22 are signed off
+(SIGNOFF PASS at both levels), and every own check and every hand-off
+check passes on them. Release 1.1 rebuilds equal to its record only on
+the machine of its runs. A clean-checkout `make signoff` of release 1.1
+on another machine of the same kind (15 cores, AMD EPYC, eight threads
+for the partition) matched R18 through the clock tree, read +9.7 ps
+after the repair at global route against +10.0 ps, and stopped in the
+partition's repair on the routed database at -2.0 ps after 150 Vt swaps.
+A routed database can therefore differ from one machine to another, and
+R18 relied on that stage to win back 14.4 ps.
 
-Release 1.0 (commit a0ff9bf, clean-checkout run R21) was made on the
-top of run R20, whose hand-off views failed the view-arc check. The
-views were then written again with timed output arcs, and the top was
-rebuilt on them as R22. The clean-checkout run of the present commit is
-given in the release section.
+The flow now keeps margin against that, and release 1.2 is being built
+on it (section below); it is not released yet. Each level pins its own
+thread count in its make file (eight for the partition, six for the
+top), and the count is part of every layout stage's stamp. The
+partition's global-route estimate reads the signal layers' RC from a fit
+to its extraction (record R24), and its repair there keeps 15 ps of
+setup. The top's repair there keeps 11 ps. The repair on the routed
+database mends hold misses by slower Vt flavours too. On the partition
+rebuilt from a clean clone (R27) the routed database is 2.0 ps short of
+setup at SS before its repair stage, against 14.4 ps on R18, and on a
+trial top (R28, on R18's views) 4.5 ps short, against 16.8 ps on R22.
 
 Every figure names its run, and the run records in `runs/` name the
-commits they used. The partition figures come from run R18 (flow of
-commit bfe33cc, from R15's build of commit 4183690), whose database
-release run R21 rebuilt from a clean checkout; its sign-off was run
-again on commit 6c16c41 with the same figures. The top figures come from
-run R22 (flow of commit 6c16c41) with its sign-off on commit 6c16c41.
-The own checks and `make handoff` ran on R18 and R22 at commit 6c16c41.
-The release run R23 (commit ba6f072) rebuilt both databases equal by
-checksum and gave the same sign-off figures.
+commits they used. The figures of the released design come from run R18
+(flow of commit bfe33cc, from R15's build of commit 4183690), whose
+database release run R21 rebuilt from a clean checkout, and from run
+R22 (flow of commit 6c16c41); their sign-offs, own checks and `make
+handoff` ran at commit 6c16c41. The release run R23 (commit ba6f072)
+rebuilt both databases equal by checksum and gave the same sign-off
+figures.
 
 The targets are compared with the measured figures in the following
 table.
@@ -64,6 +72,9 @@ table.
 | Hold, partition | >= 0 | +5.3 ps at FF | R18 sign-off (6c16c41) |
 | Setup at SS, top | WNS >= 0 | +10.2 ps | R22 sign-off (6c16c41) |
 | Hold, top | >= 0 | +3.0 ps at FF | R22 sign-off (6c16c41) |
+| Routed setup before the repair stage, partition | within 5 ps at SS | -14.4 ps (R18); -2.0 ps (R27) | R18 flow report; R27, clean clone of 867cbf8 |
+| Routed setup before the repair stage, top | within 5 ps at SS | -16.8 ps (R22); -4.5 ps (R28, on R18's views) | R22 flow report; R28, commit 034335c |
+| Vt swaps of the repair stage | (figure) | 209 partition (R18), 30 top (R22); R27 and R28 in their records | R18, R22, R27, R28 |
 | Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 24.1 ps top | R18, R22 sign-off (6c16c41) |
 | Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R22 sign-off (6c16c41) |
 | Partitions against the strip's registers | within 30 ps | -14.6 to +3.1 ps at SS, -12.4 to +14.5 ps at FF (pass) | R22, `make clock-report` (6c16c41) |
@@ -107,16 +118,20 @@ Closed:
   bench, coverage and mutant checks pass at both levels. The partition's
   own draw catches 26 of 30 over all modules and 19 of 20 in control
   logic (run R18's sign-off). Mutants 102 and 106 are caught by new checks
-  in runs displace and age, and 101 and 12 are answered by proofs
+  in runs displace and age, and 101 and 12 are answered by proofs. Mutant
+  15 is caught by a proof of the arbiter's priority pointer rules, which
+  pdr proves on the design and which bound a read's wait under walk
+  steps at 204 cycles, within the 240 of the interface specification
   (`make mutant-proofs`, specification section 9.1.4).
 * Constraints for the func, capture and shift modes at both levels. The
   top times scan_out at the core rate in func and capture too, where the
   chains meet the 400 ps output budget (+16.0 ps at SS on R22), so the
   top's sign-off constraints carry no false or multicycle path. The
-  flow's own constraints give the scan_en paths ten core cycles, the
-  shift period, and sign-off's shift mode times the same paths at that
-  period without an exception (shift setup passes, +4.42 ns at SS on
-  R22).
+  flow's own constraints give the scan_en paths ten cycles of the
+  capturing clock, and the scan simulation asserts that scan_en keeps
+  that distance from every capture edge (specification section 8.2).
+  Sign-off's shift mode times the same paths at the shift period without
+  an exception (shift setup passes, +4.42 ns at SS on R22).
 * The table partition is signed off (run R18 after its repair on the
   routed database): SIGNOFF PASS with setup +5.2 ps at SS, hold +5.3 ps
   at FF, clock-pin slew 46.5 ps at TT and IR 0.40%. Its SRAMs are
@@ -135,6 +150,17 @@ Closed:
   partition pins to 70 ps in its own copies of the views. Thirty Vt
   swaps on the routed database closed the last 16.8 ps of setup (`make
   top-eco`, which `make top` runs).
+* Margin against the routed result. Record R24 measured the global-route
+  estimate against the extracted routing over the worst 200 endpoints.
+  The partition's estimate was 10.0 ps optimistic on the mean (12 ps on
+  the SRAM pins, worst -30.5 ps), from layer capacitance 11 to 20% low
+  on M4 and M6 and from the clock, and the top's was 11.4 ps pessimistic
+  on the mean with a worst of -15.7 ps. The partition's estimate now
+  reads `flow/common/route_rc.tcl`, its repair at global route keeps
+  15 ps, and the top's keeps 11 ps. R27 routed the partition at -2.0 ps
+  and R28 the top at -4.5 ps.
+* Thread counts are pinned for each level (`PART_CORES`, `TOP_CORES`)
+  and are part of every layout stage's stamp.
 * The partition views carry the 100 ps input limit and take their setup
   checks at that edge with the derates, so flat timing no longer finds
   the configuration bus 116 ps short (R12/R13). Flat timing reads the
@@ -146,51 +172,93 @@ Closed:
   the table, early and late, with the late values in the view and the
   early ones in an early twin (`<view>_early.lib`, read with
   `read_liberty -min`); input checks are kept for each clock; the clock
-  pins' tree arcs carry the partitions' internal latency. The views
-  that write_timing_model gives alone had early arcs up to 19.1 ps late,
-  late arcs up to 164 ps short at 92 fF, cross-clock setup arcs one core
-  period off and tree arcs up to 288 ps short (R18 and R20). Every stage
-  of the top that times it lists the views among its stamp's inputs.
+  pins' tree arcs carry the partitions' internal latency. Each corner's
+  view is written in a session of its own. Every stage of the top that
+  times it lists the views among its stamp's inputs.
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
-  16 cases), on R18 and R22: scan shift simulation through every
-  chain, uncontended latency (12 cycles), SLVT share (13.4% and 8.5%),
-  clock report (partitions -14.6 to +3.1 ps at SS and -12.4 to +14.5 ps
-  at FF from the strip's registers, against 30 ps), flat timing, IR at
-  1.25 times the peak-window power (worst 1.738% on VSS at u_part1,
-  against 3%) and the four-state reset check.
+  16 cases, and the bad targets of the scan, latency, mutant and CI
+  checks), on R18 and R22: scan shift and capture simulation through
+  every chain, uncontended latency (12 cycles), SLVT share (13.4% and
+  8.5%), clock report (partitions -14.6 to +3.1 ps at SS and -12.4 to
+  +14.5 ps at FF from the strip's registers, against 30 ps), flat timing,
+  IR at 1.25 times the peak-window power (worst 1.738% on VSS at
+  u_part1, against 3%) and the four-state reset check. The scan
+  simulation with its capture phase ran on copies of R23's partition and
+  R22's top; the other checks ran at commit 6c16c41.
 * `make handoff` writes the GDS, LEF, Liberty and its early twin per
   corner, netlist, SPEF, mode SDCs and pin order of both levels into
   `build/handoff`, and passes every check on R18 and R22: the delivered
   files are those that sign-off judged, the LEF matches the layout, and
   every view arc lies within 0.11 ps of flat timing of the delivered
   netlist and SPEF (2 ps allowed).
+* CI takes the partition only through global placement and scan stitch,
+  and runs that lane beside the function checks.
 
 Open, each with its figures in the run records:
 
-* The full repair on the routed database (hold buffers and sizing)
-  stopped on R18 with 515 routing violations after its second round; it
-  closed R12 (run R16, 85 minutes). Both levels' repair stages run the
-  Vt-only path.
+* Release 1.2 is not made. No clean-checkout `make signoff` has run to
+  its end on the present flow; the state of the run that started it is
+  given in the release 1.2 section below.
+* The repair stage on the routed database has a second means where Vt
+  swaps run out: sizing of the cells on the failing paths, legalized
+  alone, with their nets routed again (R26). It does not converge today.
+  An incremental detailed route on any routed database of this flow
+  starts with about 170 spacing violations in nets that it did not
+  change, because short M2 jogs between via pads are not read back from
+  the database, and it then stops on pins without access points near
+  the SRAMs after 37 minutes a round. The same start stopped R18's full
+  repair and the OVFL change on the top (R25).
 * The top's hold margin is +3.0 ps at FF (R22), against +7.1 ps on R20.
   The top's sign-off reads the partition's late view at every corner,
   so the hold of paths out of a partition is judged by flat timing of
   both levels (+3 ps at FF), not by sign-off with the early twins.
-* Partition mutants 15, 22 and 24 survive. Each changes only the order of
+* Partition mutants 22 and 24 survive. Each changes only the order of
   table work or the timing of gap bubbles, which the interface
   specification leaves free, and every rule of the interface holds on
-  them (specification section 9.1.4, `make mutant-survivors`). Whether
-  mutant 15 can starve a waiting slot under a stream of walk steps into
-  one way is neither shown nor proved. Mutant 12 is answered by a proved
-  property and an argument, not a direct equivalence run, which stays
-  undecided.
-* The flow-only scan_en multicycle rests on the test plan and on
-  sign-off's shift mode, not on a proof or a testbench assertion.
+  them (specification section 9.1.4, `make mutant-survivors`). Mutant
+  12 is answered by a proved property and an argument. Its direct miter
+  stays undecided on dprove and on pdr alone within 20 minutes (`make
+  mutant-proof-12-engine`). The pointer rules that catch mutant 15 are
+  proved by pdr and dprove; k-induction on z3 left them undecided after
+  900 s.
 * Refusal rate at the peak load, 47 of about 686 first-sight keys
   (review case C1); no goal bounds it.
 * The partitions' constant evt_age bits are listed as a static crossing,
   which sign-off takes on the reason alone.
-* CI takes 26 to 36 minutes against the 20 it aims at, because the
-  partition's placement repair works to the 100 ps transition target.
+* The repair at global route on the corrected estimate took 58 minutes
+  on R27 against 17 on R18, and stopped at +4.1 ps of its 15 ps margin.
+
+## Release 1.2 (in progress)
+
+Release 1.2 is to be the design rebuilt from a clean checkout on the
+flow with pinned thread counts, the corrected estimate and the margins
+above, signed off by `make signoff` with no arguments. Its run R27 began
+in a clean clone of commit 867cbf8 on a machine of the project's kind
+(AMD EPYC, 15 cores, shared with other runs). The partition gave the
+same synthesis, placement and clock tree as R18, routed at -2.0 ps
+setup and -0.2 ps hold at FF, and its repair stage of that commit
+stopped on the hold miss. After a pull to commit accdc6a, whose repair
+stage also swaps Vt for hold, the stage gave setup +10.0 ps and hold
++2.3 ps with 49 swaps. The top, sign-off and the own checks of R27 are
+given in its record as far as they ran (`runs/r27_part_corrected_estimate.rst`).
+
+## Revision 2 as an ECO (in progress)
+
+A register that shows, bit per partition, whether the partition has
+counted a table overflow since software last cleared it (OVFL at
+0x01C, set wins over a clear in the same cycle, core reset only) and a
+block identifier of 0x53574C02 are made as an ECO on the routed top.
+The frozen RTL, bench and documents stay as they are. The change is a
+set of patches in `eco/patches` that `make eco-source` applies to a
+copy, on which `make eco-bench` runs the whole bench (12 of 12 pass, the
+frozen RTL fails the new checks) and `make eco-synth` synthesizes the
+patched top with the frozen settings (four flops and 11 cells of their
+own in `u_control`). `eco/top_ovfl.tcl` (`make top-ovfl`) adds 47 cells
+to the routed top by query, places them without moving a cell, hangs
+the flags on the nearest core_clk leaves and stitches them into chain 6.
+Its incremental route does not converge yet (record R25), so the ECO has
+no routed database, and its sign-off configuration
+(`signoff/swl_top_ovfl.toml`) has not been run.
 
 ## Release 1.1
 
@@ -232,25 +300,30 @@ module. `make model` also needs Debian's `rumur`.
 | `make part`, `make top` | Each level to routed GDS in `build/`, the partition with its views for the top |
 | `make signoff` | Both levels, then `signoff` on each and every own check; fails if any step fails |
 | `make part-place`, `make top-place` | A level through placement |
-| `make part-eco`, `make top-eco` | Vt repair on the routed database (run by `make part` and `make top`) |
+| `make part-eco`, `make top-eco` | Repair on the routed database by Vt swaps for setup and hold, then sizing where the swaps run out (run by `make part` and `make top`) |
 | `make handoff` | Hand-off views of both levels and their checks in `build/handoff` |
-| `make mutant-tests`, `make mutant-proofs`, `make mutant-survivors` | Tests and proofs for the partition's surviving mutants, and every run on the three that survive, with their bad cases |
-| `make scan-shift-sim`, `make latency-check` | Scan shift through every chain of the final netlists; uncontended latency |
+| `make mutant-tests`, `make mutant-proofs`, `make mutant-survivors` | Tests and proofs for the partition's mutants, and every run on the three that pass the bench, with their bad cases |
+| `make mutant-proof-15-pointer`, `make mutant-proof-15-wait`, `make mutant-proof-12-engine` | The arbiter's pointer rules (proved, mutant 15 fails), mutant 15's wait beyond 240 cycles, and mutant 12's direct miter on pdr |
+| `make scan-shift-sim`, `make latency-check` | Scan shift and capture through every chain of the final netlists, with the scan_en assertion; uncontended latency |
 | `make clock-report`, `make flat-timing`, `make ir-at-peak` | Own checks on the final layouts and sign-off results |
 | `make own-checks-bad` | Each own check on its bad input, which must fail |
 | `make top-ir-trial` | Grid-only IR trial of the top floorplan |
 | `make model` | Both Murphi models |
 | `make picture` | `doc/pictures`: the routed top, one partition and the drop maps of the last `make ir-at-peak` |
 | `signoff run signoff/swl_top.toml` | Sign-off of the top |
+| `make eco-source`, `make eco-bench`, `make eco-synth` | Revision 2: the patched copy of the sources, its bench and its synthesis |
+| `make top-ovfl` | Revision 2 as an ECO on the routed top, in `build/top_ovfl` |
 
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
-shift and partition views read. On four threads, in a clone of commit
-2bb3590 carrying these steps, the steps from part-place to the end
-passed in 15.5 minutes (8.8 in the partition's flow), and with the
-function steps of the clean-clone run of ba6f072 (10.1 minutes on eight
-threads) CI is estimated at 26 minutes, still over the 20 that it aims
-at.
+shift and partition views read, and runs that lane beside the function
+checks. «CI_FIGURE»
+
+Each level's flow runs at its own pinned thread count (`PART_CORES` = 8,
+`TOP_CORES` = 6), whatever `NUM_CORES` says; `NUM_CORES` sets the
+threads of sign-off and the checks. A routed database can still differ
+between machines of the same kind, which is what the margins of the
+repairs before routing are kept for.
 
 `build/` may be a link to a cache folder. `make` rebuilds every result
 from the committed files, and a stage is redone when the content of its
