@@ -317,7 +317,10 @@ module. `make model` also needs Debian's `rumur`.
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
 shift and partition views read, and runs that lane beside the function
-checks. «CI_FIGURE»
+checks. `bash .ci/run` on a clean clone of commit 523a178, with HOME
+unset, passed all 17 steps in 17.9 minutes on eight threads, on a
+machine shared with the release run R27 (load about 10); the partition
+lane took 17.8 minutes and the function lane 12.4.
 
 Each level's flow runs at its own pinned thread count (`PART_CORES` = 8,
 `TOP_CORES` = 6), whatever `NUM_CORES` says; `NUM_CORES` sets the
