@@ -83,3 +83,37 @@ is pessimistic for setup and optimistic for hold. The stage now swaps
 cells of each failing hold path to a slower Vt where setup keeps half
 its margin (commits 523a178 and accdc6a), and the clone was pulled to
 accdc6a for the rest of the run.
+
+After the pull, ``make part`` redid only the repair stage and the views.
+The stage made one hold swap (``scan_in_buffer_3`` from LVT to RVT) and
+49 swaps in all:
+
+::
+
+    [INFO FLW-0978] eco: hold swap scan_in_buffer_3 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R
+    [INFO FLW-0960] eco after hold swaps fast: setup WNS 265.0 TNS 0.0, hold WNS 2.3
+    [INFO FLW-0977] eco: 49 cells swapped to another Vt, no cell moved
+
+The partition took 151 minutes from synthesis to the first repair stage
+on the shared machine, against 101 minutes for release run R21, because
+the repair at global route took 41 minutes longer.
+
+4. Sign-off
+===========
+
+``signoff run signoff/swl_part.toml -j 4`` in the clone on accdc6a gave
+SIGNOFF PASS with 28 groups (lock, frozen, antenna, rebuilt, levels and
+faults not applicable) in 17.5 minutes, beside the top's build. Its
+main figures are compared with R18's in the following table.
+
+=================================  ==============  ==============
+Figure                             R18             R27
+=================================  ==============  ==============
+Setup WNS at SS                    +5.2 ps         +10.0 ps
+Hold WNS at FF                     +5.3 ps         +5.1 ps
+Clock-pin slew at TT               46.5 ps         46.6 ps
+Static IR drop                     0.40%           0.40%
+Power                              34.7 mW         34.9 mW
+Placed cells                       40,578          40,711
+Mutants, all and control           86.7%, 95.0%    86.7%, 95.0%
+=================================  ==============  ==============
