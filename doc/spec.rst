@@ -1415,8 +1415,8 @@ the following table.
        ``tb/proof/arbiter_wait_check.sv`` checks
      - Caught by proof. pdr proves the pointer rules on the design, and
        the mutant's pointer of way 1 passes a waiting port
-       (counterexample in frame 4). The mutant's read waits 240 cycles in
-       the wait check (counterexample in frame 248) (``make
+       (counterexample in frame 3). The mutant's read waits 240 cycles in
+       the wait check (counterexample in frame 254) (``make
        mutant-proof-15-pointer``, ``make mutant-proof-15-wait``). Passes
        every bench run
    * - 22

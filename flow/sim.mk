@@ -148,13 +148,14 @@ mutant-proof-12-engine:
 # waits under walk steps within 204 cycles. The design must prove them and
 # mutant 15 must end in a counterexample.
 POINTER_CHECK := tb/proof/arbiter_pointer_check.sv
+WALK_FILES    := $(ARBITER_FILES) tb/proof/arbiter_walk_env.sv
 
 mutant-proof-15-pointer:
 	@mkdir -p $(MUTANT_DIR)
 	if $(MUTANT_PROOF) --engine pdr --design-patch $(MUTANT_CASES)/15.patch --miter $(POINTER_CHECK) \
-	  --out $(MUTANT_DIR)/proof_pointer_15 $(ARBITER_FILES) > $(MUTANT_DIR)/proof_pointer_15.log; then exit 1; fi
+	  --out $(MUTANT_DIR)/proof_pointer_15 $(WALK_FILES) > $(MUTANT_DIR)/proof_pointer_15.log; then exit 1; fi
 	grep -q "^MUTANT PROOF FAIL: was asserted in frame" $(MUTANT_DIR)/proof_pointer_15.log
-	$(MUTANT_PROOF) --engine pdr --miter $(POINTER_CHECK) --out $(MUTANT_DIR)/proof_pointer $(ARBITER_FILES)
+	$(MUTANT_PROOF) --engine pdr --miter $(POINTER_CHECK) --out $(MUTANT_DIR)/proof_pointer $(WALK_FILES)
 
 # A read that waits under walk steps into its way must be served within 240
 # cycles, and mutant 15 must end in a counterexample. pdr leaves the same
@@ -164,7 +165,7 @@ WAIT_CHECK := tb/proof/arbiter_wait_check.sv
 
 mutant-proof-15-wait: mutant-proof-15-pointer
 	if $(MUTANT_PROOF) --engine pdr --design-patch $(MUTANT_CASES)/15.patch --miter $(WAIT_CHECK) \
-	  --out $(MUTANT_DIR)/proof_wait_15 $(ARBITER_FILES) > $(MUTANT_DIR)/proof_wait_15.log; then exit 1; fi
+	  --out $(MUTANT_DIR)/proof_wait_15 $(WALK_FILES) > $(MUTANT_DIR)/proof_wait_15.log; then exit 1; fi
 	grep -q "^MUTANT PROOF FAIL: was asserted in frame" $(MUTANT_DIR)/proof_wait_15.log
 
 # Mutant 15 changes the arbiter's grants, and an arbiter that grants a

@@ -2,11 +2,8 @@
 // arbiter_wait_check.sv : bounded read wait under walk steps
 // ============================================================================
 
-// Every port holds a read of one way and bank from the cycle it asks until
-// it is granted, and walk steps may ask for the fast path of any way in
-// every cycle. Searches, writes, claims and the clear are held off, so the
-// waiting read's macro is never taken by anything but a walk step. The
-// output rises when the watched port has waited WAIT_LIMIT cycles.
+// The arbiter serves held reads under walk steps (arbiter_walk_env.sv), and
+// the output rises when the watched port has waited WAIT_LIMIT cycles.
 module arbiter_wait_check #(
   parameter int WAYS       = swl_pkg::WAYS,
   parameter int SLOTS      = 8,
@@ -29,78 +26,29 @@ module arbiter_wait_check #(
 
   logic [PORTS-1:0]            waiting_q;
   logic [PORTS-1:0][2:0]       way_q;
-  logic [PORTS-1:0][8:0]       index_q;
-  logic [SLOTS-1:0]            walk_request;
-  logic [SLOTS-1:0][2:0]       walk_target;
   logic [PORTS-1:0]            read_grant;
   logic                        watch_set_q;
   logic [3:0]                  watch_q;
   logic [7:0]                  wait_q;
 
-  // ==========================================================================
-  // Environment
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (waiting_q[p] && read_grant[p]) begin
-        waiting_q[p] <= 1'b0;
-      end else if (!waiting_q[p] && ask[p]) begin
-        waiting_q[p] <= 1'b1;
-        way_q[p]     <= (ask_way[p] == 2'd3) ? 3'd0 : {1'b0, ask_way[p]};
-        index_q[p]   <= {ask_bank[p], ask_word[p]};
-      end
-    end
-  end
-
-  // A slot that waits on a read is not walking
-  for (genvar s = 0; s < SLOTS; s++) begin : g_walk
-    assign walk_request[s] = walk_ready[s] && !waiting_q[FIRST_SLOT + s];
-    assign walk_target[s]  = (walk_way[s] == 2'd3) ? 3'd0 : {1'b0, walk_way[s]};
-  end
-
-  // ==========================================================================
-  // Arbiter
-  // ==========================================================================
-
-  swl_part_arbiter #(
+  arbiter_walk_env #(
     .WAYS       (WAYS),
     .SLOTS      (SLOTS),
     .FIRST_SLOT (FIRST_SLOT)
-  ) u_arbiter (
-    .clk                (clk),
-    .reset_n            (1'b1),
-    .clear_active       (1'b0),
-    .search_read        (1'b0),
-    .search_index       ('0),
-    .write_request      ('0),
-    .write_direct       ('0),
-    .write_way          ('0),
-    .write_index        ('0),
-    .write_data         ('0),
-    .read_request       (waiting_q),
-    .read_way           (way_q),
-    .read_index         (index_q),
-    .claim_valid        ('0),
-    .claim_way          ('0),
-    .claim_index        ('0),
-    .pending_claim      ('0),
-    .pending_way        ('0),
-    .pending_index      ('0),
-    .walk_ready         (walk_request),
-    .walk_way           (walk_target),
-    .walk_index         (walk_index),
-    .relookup_blocked   (relookup_blocked),
-    .write_grant        (),
-    .read_grant         (read_grant),
-    .fast_grant         (),
-    .work_write         (),
-    .work_write_address (),
-    .work_write_data    (),
-    .work_read          (),
-    .work_read_enable   (),
-    .work_read_address  (),
-    .gap_request        ()
+  ) u_environment (
+    .clk              (clk),
+    .ask              (ask),
+    .ask_way          (ask_way),
+    .ask_bank         (ask_bank),
+    .ask_word         (ask_word),
+    .walk_ready       (walk_ready),
+    .walk_way         (walk_way),
+    .walk_index       (walk_index),
+    .relookup_blocked (relookup_blocked),
+    .waiting_q        (waiting_q),
+    .way_q            (way_q),
+    .read_grant       (read_grant),
+    .pointer          ()
   );
 
   // ==========================================================================
