@@ -103,6 +103,20 @@ OpenROAD, ended its fourth pass with no violation, and the top's repair
 stage never routes. The partition's full repair on a routed database
 stopped alike (515 violations on R18).
 
+A third trial (R22 copy, three threads) limited the route to two passes
+and compared what was left with the start database. Pass 0 again read
+769 violations (23.2 minutes) and pass 1 491 (21.5 minutes), with no
+stop on DRT-1231. The router routed 129 untouched nets again, mostly
+clock roots (``clknet_0_*``), and 442 of the 491 violations involve a
+clock net, 368 the VDD or VSS rails; 39 lie on the change's own nets
+(M2 shorts between new and old nets, M3 spacing). ``drt::check_drc`` in
+10 um squares around each of them on the start database found none of
+them there, so on the top the violations are the router's own, not the
+read-back artefacts of record R26. The top's 148 clock nets carry the
+tree's non-default rules, and whether their wires as read back keep
+those rules was not shown. The trial's changes to the script were not
+kept.
+
 5. Not done
 ===========
 
