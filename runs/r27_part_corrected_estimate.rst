@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. r27_part_corrected_estimate.rst : partition on the corrected route estimate
+.. r27_part_corrected_estimate.rst : clean-checkout build on the corrected estimate
 .. ==========================================================================
 
-================================================================
-R27: partition from a clean checkout on the corrected estimate
-================================================================
+==============================================================
+R27: both levels from a clean checkout on the corrected estimate
+==============================================================
 
 1. Run
 ======
@@ -117,3 +117,36 @@ Power                              34.7 mW         34.9 mW
 Placed cells                       40,578          40,711
 Mutants, all and control           86.7%, 95.0%    86.7%, 95.0%
 =================================  ==============  ==============
+
+5. Top
+======
+
+``make top`` in the clone on accdc6a then built the top on R27's
+partition views from synthesis through its repair stage in 70 minutes
+on six threads, beside the partition's sign-off. Its repair at global
+route met the 11 ps margin in 38 seconds (+12.0 ps on the estimate).
+After the clock balancing on the global routes and the hold repair of
+each mode, the estimate read -11.2 ps in func mode, on ``core_rst_n``
+into the AXI registers through the mode stage's hold buffers (R28 read
+-4.1 ps on the same paths). The detailed route took 47 minutes and ended
+with no violation. The figures are compared in the following table.
+
+=================================  ==============  ==============  ==============
+Figure                             R22             R28             R27
+=================================  ==============  ==============  ==============
+Partition views                    R18             R18             R27
+Routed, setup WNS                  -16.8 ps        -4.5 ps         -15.5 ps
+Routed, setup TNS                  \-              -10.7 ps        -353.2 ps
+Routed, hold WNS at FF             \-              -0.7 ps         +4.8 ps
+After the repair stage, setup      +10.1 ps        +10.4 ps        +10.1 ps
+After the repair stage, hold FF    \-              +3.8 ps         +4.8 ps
+Vt swaps                           30              37              129
+=================================  ==============  ==============  ==============
+
+So the top of R27 is not within 5 ps of setup before its repair stage.
+Its worst paths all start at ``core_rst_n`` and end on the axi_clk
+registers of ``u_axi``, where the 650 ps input budget counts from the
+mean core_clk arrival. The mode stage's hold buffers on those paths
+follow the setup repair, so the 11 ps that the repair keeps is spent
+there after it ends. The Vt swaps of the repair stage closed them
+(129 swaps, +10.1 ps, hold +4.8 ps at FF).

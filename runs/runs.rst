@@ -49,6 +49,8 @@ R25   swl_top     3       ECO route     \-     \-        \-         \-        76
 R26   swl_part    3       ECO sizing    +10.1  \-        +1.8       \-        347  2 cells on R18, stopped
 R27   swl_part    3       routed        -2.0   -0.006    -0.2       0         0    40,711 placed, clean clone
 R27   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    49 swaps, hold swaps
+R27   swl_top     3       routed        -15.5  -0.353    +4.8       0         0    26,713 placed, views of R27
+R27   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    129 swaps
 R28   swl_top     3       routed        -4.5   -0.011    -0.7       0         0    26,643 placed, views of R18
 R28   swl_top     3       routed, Vt    +10.4  0.0       +3.8       0         0    37 swaps, hold swaps
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
