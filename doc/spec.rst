@@ -803,15 +803,30 @@ The flow repairs to tighter limits than sign-off holds, so that the
 change from placement estimates to extracted wires does not reopen the
 paths. The margins are given in the following table.
 
-=======================  =============  =====================================
-Margin                   Value          Reason
-=======================  =============  =====================================
-Setup, tree stage        20 ps          R10 lost up to 70 ps from tree to route
-Setup, global route      10 ps          a 25 ps margin stalled in run R14
-Hold, every stage        10 ps          flat timing reads 4 to 6 ps worse
-Slew and capacitance     10%            R10 ended 4 pins over the slew limit
-Data transition          100 ps         library limit 320 ps at SS
-=======================  =============  =====================================
+==========================  =============  ==========================================
+Margin                      Value          Reason
+==========================  =============  ==========================================
+Setup, tree stage           20 ps          R10 lost up to 70 ps from tree to route
+Setup, global route, part   15 ps          worst endpoint routes 19.4 ps below the
+                                           corrected estimate (R24)
+Setup, global route, top    11 ps          worst endpoint routes 15.7 ps below the
+                                           estimate (R24)
+Setup, routed database      10 ps          sign-off read 3.5 ps less than the stage
+                                           on R18; hold swaps may spend half
+Hold, every stage           10 ps          flat timing reads 4 to 6 ps worse
+Slew and capacitance        10%            R10 ended 4 pins over the slew limit
+Data transition             100 ps         library limit 320 ps at SS
+==========================  =============  ==========================================
+
+The partition's global-route estimate reads the signal layers' RC from
+a fit to the extraction of run R23 (``flow/common/route_rc.tcl``). With
+the platform's values it was 10.0 ps optimistic on the mean of the worst
+200 endpoints and 12 ps on the SRAM pins, mainly because the extracted C
+of M4 and M6 is 11 to 20% above them. The top keeps the platform's
+values, since its estimate is pessimistic on the mean. Each level's
+flow runs at a pinned thread count (eight for the partition, six for
+the top), because another count, or another machine, gives another
+routed database.
 
 The data transition target is set in the flow's own constraints and not
 in the sign-off modes. In run R12 a NOR2x1 after an SRAM output switched
