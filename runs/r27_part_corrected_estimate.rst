@@ -150,3 +150,32 @@ mean core_clk arrival. The mode stage's hold buffers on those paths
 follow the setup repair, so the 11 ps that the repair keeps is spent
 there after it ends. The Vt swaps of the repair stage closed them
 (129 swaps, +10.1 ps, hold +4.8 ps at FF).
+
+6. Sign-off and own checks
+==========================
+
+``signoff run signoff/swl_top.toml -j 8`` in the clone on accdc6a gave
+SIGNOFF PASS with 29 groups (lock, frozen, antenna, rebuilt and faults
+not applicable, levels passing on the partition's run) in 24 minutes.
+Neither sign-off was run with ``--record`` or ``--release``, and
+``make signoff`` was not run as one command. The own checks were run
+one by one in the clone, on the same databases, with the results in the
+following table.
+
+=================================  ==============================================
+Check                              Result (R27)
+=================================  ==============================================
+Sign-off, top                      SIGNOFF PASS: setup +10.7 ps at SS, hold
+                                   +5.7 ps at FF, clock-pin slew 22.3 ps at TT,
+                                   IR 0.99%, power 151.6 mW, drc passing
+Four-state reset                   pass, 400 cycles, no unknown control output
+Latency                            pass, 12 cycles against 16
+Scan shift and capture             pass, partition 874 and top 1996 shifts
+                                   through every chain, no scan_en change
+                                   within 10 cycles of a capture edge
+Clock report                       pass, partitions +3.0 to +11.2 ps at SS and
+                                   +3.0 to +18.1 ps at FF from the strip's
+                                   registers, against 30 ps
+SLVT share                         pass, 14.9% partition, 9.0% top
+«PHASE2»
+=================================  ==============================================

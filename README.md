@@ -48,6 +48,9 @@ database mends hold misses by slower Vt flavours too. On the partition
 rebuilt from a clean clone (R27) the routed database is 2.0 ps short of
 setup at SS before its repair stage, against 14.4 ps on R18, and on a
 trial top (R28, on R18's views) 4.5 ps short, against 16.8 ps on R22.
+The top of R27, on R27's own partition views, routed 15.5 ps short on
+the `core_rst_n` paths into the AXI registers, so the top does not yet
+meet the 5 ps aim on the build that release 1.2 takes.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures of the released design come from run R18
@@ -73,8 +76,10 @@ table.
 | Setup at SS, top | WNS >= 0 | +10.2 ps | R22 sign-off (6c16c41) |
 | Hold, top | >= 0 | +3.0 ps at FF | R22 sign-off (6c16c41) |
 | Routed setup before the repair stage, partition | within 5 ps at SS | -14.4 ps (R18); -2.0 ps (R27) | R18 flow report; R27, clean clone of 867cbf8 |
-| Routed setup before the repair stage, top | within 5 ps at SS | -16.8 ps (R22); -4.5 ps (R28, on R18's views) | R22 flow report; R28, commit 034335c |
-| Vt swaps of the repair stage | (figure) | 209 partition (R18), 30 top (R22); R27 and R28 in their records | R18, R22, R27, R28 |
+| Routed setup before the repair stage, top | within 5 ps at SS | -16.8 ps (R22); -4.5 ps (R28, on R18's views); -15.5 ps (R27, on R27's views) | R22 flow report; R28, commit 034335c; R27, commit accdc6a |
+| Vt swaps of the repair stage | (figure) | partition 209 (R18), 49 (R27); top 30 (R22), 37 (R28), 129 (R27) | R18, R22, R27, R28 |
+| Sign-off, partition of release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 28 groups, setup +10.0 ps, hold +5.1 ps | R27, clean clone, sign-off of accdc6a |
+| Sign-off, top of release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 29 groups, setup +10.7 ps, hold +5.7 ps | R27, clean clone, sign-off of accdc6a |
 | Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 24.1 ps top | R18, R22 sign-off (6c16c41) |
 | Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R22 sign-off (6c16c41) |
 | Partitions against the strip's registers | within 30 ps | -14.6 to +3.1 ps at SS, -12.4 to +14.5 ps at FF (pass) | R22, `make clock-report` (6c16c41) |
@@ -199,6 +204,12 @@ Open, each with its figures in the run records:
 * Release 1.2 is not made. No clean-checkout `make signoff` has run to
   its end on the present flow; the state of the run that started it is
   given in the release 1.2 section below.
+* The top of R27 routed 15.5 ps short of setup before its repair stage,
+  on the `core_rst_n` paths into the AXI registers, whose hold buffers
+  the mode stage inserts after the setup repair at global route. Three
+  tops have now missed or met that aim in different ways: R22 with no
+  margin (-16.8 ps), R28 with 11 ps on R18's views (-4.5 ps) and R27 with
+  11 ps on its own views (-15.5 ps).
 * The repair stage on the routed database has a second means where Vt
   swaps run out: sizing of the cells on the failing paths, legalized
   alone, with their nets routed again (R26). It does not converge today.
@@ -239,8 +250,15 @@ same synthesis, placement and clock tree as R18, routed at -2.0 ps
 setup and -0.2 ps hold at FF, and its repair stage of that commit
 stopped on the hold miss. After a pull to commit accdc6a, whose repair
 stage also swaps Vt for hold, the stage gave setup +10.0 ps and hold
-+2.3 ps with 49 swaps. The top, sign-off and the own checks of R27 are
-given in its record as far as they ran (`runs/r27_part_corrected_estimate.rst`).
++2.3 ps with 49 swaps, and the partition's sign-off gave SIGNOFF PASS
+(setup +10.0 ps at SS, hold +5.1 ps at FF, IR 0.40%). The top was then
+built on R27's views: routed at -15.5 ps, repaired to +10.1 ps with 129
+swaps, and its sign-off gave SIGNOFF PASS (setup +10.7 ps at SS, hold
++5.7 ps at FF, IR 0.99%, clock-pin slew 22.3 ps). The own checks ran
+by hand in the clone (record of R27). `make signoff` as one command has
+not run on this build, no `--release` run was made, and the release
+record is not written. The record of the run is
+`runs/r27_part_corrected_estimate.rst`.
 
 ## Revision 2 as an ECO (in progress)
 
