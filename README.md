@@ -254,8 +254,11 @@ stage also swaps Vt for hold, the stage gave setup +10.0 ps and hold
 (setup +10.0 ps at SS, hold +5.1 ps at FF, IR 0.40%). The top was then
 built on R27's views: routed at -15.5 ps, repaired to +10.1 ps with 129
 swaps, and its sign-off gave SIGNOFF PASS (setup +10.7 ps at SS, hold
-+5.7 ps at FF, IR 0.99%, clock-pin slew 22.3 ps). The own checks ran
-by hand in the clone (record of R27). `make signoff` as one command has
++5.7 ps at FF, IR 0.99%, clock-pin slew 22.3 ps). Every own check and
+`make handoff` then passed, run one by one in the clone on the same
+databases (flat timing +10 ps setup and +5 ps hold, IR at 1.25 times
+peak 1.742% on VSS, SLVT 14.9% and 9.0%, partitions within 18.1 ps of
+the strip's registers). `make signoff` as one command has
 not run on this build, no `--release` run was made, and the release
 record is not written. The record of the run is
 `runs/r27_part_corrected_estimate.rst`.
@@ -335,10 +338,10 @@ module. `make model` also needs Debian's `rumur`.
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
 shift and partition views read, and runs that lane beside the function
-checks. `bash .ci/run` on a clean clone of commit 523a178, with HOME
-unset, passed all 17 steps in 17.9 minutes on eight threads, on a
-machine shared with the release run R27 (load about 10); the partition
-lane took 17.8 minutes and the function lane 12.4.
+checks. `bash .ci/run` on a clean clone of commit be6417d, with HOME
+unset, passed all 16 steps in 18.3 minutes on eight threads, on a
+machine shared with the checks of run R27; the partition lane took 18.3
+minutes and the function lane 13.6.
 
 Each level's flow runs at its own pinned thread count (`PART_CORES` = 8,
 `TOP_CORES` = 6), whatever `NUM_CORES` says; `NUM_CORES` sets the
