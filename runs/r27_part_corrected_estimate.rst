@@ -177,7 +177,7 @@ Clock report                       pass, partitions +3.0 to +11.2 ps at SS and
                                    +3.0 to +18.1 ps at FF from the strip's
                                    registers, against 30 ps
 SLVT share                         pass, 14.9% partition, 9.0% top
-Flat timing, both levels          pass in every mode, setup +10 ps at SS and
+Flat timing, both levels           pass in every mode, setup +10 ps at SS and
                                    hold +5 ps at FF, both inside a partition
 IR at 1.25 times peak              pass, VDD 1.537% (u_part3), VSS 1.742%
                                    (u_part1), against 3%
