@@ -50,7 +50,10 @@ setup at SS before its repair stage, against 14.4 ps on R18, and on a
 trial top (R28, on R18's views) 4.5 ps short, against 16.8 ps on R22.
 The top of R27, on R27's own partition views, routed 15.5 ps short on
 the `core_rst_n` paths into the AXI registers, so the top does not yet
-meet the 5 ps aim on the build that release 1.2 takes.
+meet the 5 ps aim on the build that release 1.2 takes. That build (R27,
+commit accdc6a) gives SIGNOFF PASS at both levels and passes every own
+check and `make handoff`, but `make signoff` has not run on it as one
+command.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures of the released design come from run R18
