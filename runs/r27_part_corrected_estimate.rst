@@ -185,3 +185,6 @@ make handoff                       pass: judged files equal to sign-off's (9 and
                                    14), LEF against layout, every view arc of
                                    both levels within 2 ps at SS, TT and FF
 =================================  ==============================================
+
+After a pull to commit 0304893, ``make part top`` in the clone found no
+stage input changed and rebuilt nothing.

@@ -263,7 +263,8 @@ databases (flat timing +10 ps setup and +5 ps hold, IR at 1.25 times
 peak 1.742% on VSS, SLVT 14.9% and 9.0%, partitions within 18.1 ps of
 the strip's registers). `make signoff` as one command has
 not run on this build, no `--release` run was made, and the release
-record is not written. The record of the run is
+record is not written. After a pull to commit 0304893, `make part top`
+in the clone rebuilt nothing, so its stage inputs equal accdc6a's. The record of the run is
 `runs/r27_part_corrected_estimate.rst`.
 
 ## Revision 2 as an ECO (in progress)
