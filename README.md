@@ -264,7 +264,12 @@ peak 1.742% on VSS, SLVT 14.9% and 9.0%, partitions within 18.1 ps of
 the strip's registers). `make signoff` as one command has
 not run on this build, no `--release` run was made, and the release
 record is not written. After a pull to commit 0304893, `make part top`
-in the clone rebuilt nothing, so its stage inputs equal accdc6a's. The record of the run is
+in the clone rebuilt nothing, so its stage inputs equal accdc6a's. `make
+picture` in the clone drew R27's routed top in
+`doc/pictures/layout_r27.png`, and its IR report at 1.25 times peak is
+excerpted in `doc/pictures/ir_at_peak_r27.txt`; the pictures and excerpt
+without a run in their name are release 1.1's, which the integration
+notes show. The record of the run is
 `runs/r27_part_corrected_estimate.rst`.
 
 ## Revision 2 as an ECO (in progress)
