@@ -80,7 +80,7 @@ table.
 | Hold, top | >= 0 | +3.0 ps at FF | R22 sign-off (6c16c41) |
 | Routed setup before the repair stage, partition | within 5 ps at SS | -14.4 ps (R18); -2.0 ps (R27) | R18 flow report; R27, clean clone of 867cbf8 |
 | Routed setup before the repair stage, top | within 5 ps at SS | -16.8 ps (R22); -4.5 ps (R28, on R18's views); -15.5 ps (R27, on R27's views) | R22 flow report; R28, commit 034335c; R27, commit accdc6a |
-| Vt swaps of the repair stage | (figure) | partition 209 (R18), 49 (R27); top 30 (R22), 37 (R28), 129 (R27) | R18, R22, R27, R28 |
+| Vt swaps of the repair stage | (figure) | partition 209 (R18), 49 (R27); top 30 (R22), 37 (R28), 129 (R27) | R18 (repair of fbbaad6), R22 (6c16c41), R27 (accdc6a), R28 (034335c with the repair stage of accdc6a) |
 | Sign-off, partition of release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 28 groups, setup +10.0 ps, hold +5.1 ps | R27, clean clone, sign-off of accdc6a |
 | Sign-off, top of release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 29 groups, setup +10.7 ps, hold +5.7 ps | R27, clean clone, sign-off of accdc6a |
 | Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 24.1 ps top | R18, R22 sign-off (6c16c41) |
