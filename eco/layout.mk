@@ -30,7 +30,7 @@ TOP_OVFL_FILES := $(addprefix $(TOP_OVFL_RESULTS)/6_final.,odb gds spef v sdc)
 $(TOP_STAMPS)/ovfl.stamp: FORCE $(TOP_OVFL_START)
 	@$(STAMP) $@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc \
 	  $(TOP_ECO_RESULTS)/6_final.spef $(TOP_OVFL_SYNTH) $(TOP_SETTINGS) eco/layout.mk \
-	  eco/top_ovfl.tcl flow/top/clock_measure.tcl flow/top/final_pre.tcl \
+	  eco/top_ovfl.tcl eco/hold_wires.tcl flow/top/clock_measure.tcl flow/top/final_pre.tcl \
 	  flow/top/report_clock.tcl $(PART_VIEWS)/swl_part.gds $(TOP_VIEW_FILES)
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ $(TOP_OVFL_RESULTS)/6_final.gds: $(TOP_STAMPS)/ovfl.stamp
 	@rm -f $(TOP_OVFL_RESULTS)/6_*
 	$(call top_ovfl_run,eco/top_ovfl.tcl,top_ovfl, \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SDC=$(TOP_ECO_RESULTS)/6_final.sdc \
-	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SYNTH=$(TOP_OVFL_SYNTH) \
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SYNTH=$(TOP_OVFL_SYNTH) ECO_HOLD_WIRES=eco/hold_wires.tcl \
 	  ECO_OUT=$(TOP_OVFL_RESULTS)/6_1_fill.odb)
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_OVFL_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_OVFL_RESULTS)/6_final.sdc
@@ -60,3 +60,19 @@ $(TOP_OVFL_RESULTS)/6_final.gds: $(TOP_STAMPS)/ovfl.stamp
 	done
 
 top-ovfl: $(TOP_OVFL_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Bad case of the held-net check
+# ----------------------------------------------------------------------------
+# hold_wires.tcl holds every unchanged net through the ECO's route and
+# checks that each comes back with the same DEF routing. On the repaired
+# top of make top, with one net written back short, the check must fail
+# that net.
+.PHONY: top-ovfl-hold-bad
+top-ovfl-hold-bad:
+	@test -s $(TOP_ECO_RESULTS)/6_final.odb || { echo "top-ovfl-hold-bad: run make top first"; exit 1; }
+	@mkdir -p $(TOP_OVFL)/hold_bad
+	ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_HOLD_WIRES=eco/hold_wires.tcl \
+	  ECO_BAD_DIR=$(TOP_OVFL)/hold_bad \
+	  openroad -no_init -threads 1 -exit eco/hold_wires_bad.tcl 2>&1 | tee $(TOP_OVFL)/hold_bad/hold_bad.log
+	grep -q "FLW-1053" $(TOP_OVFL)/hold_bad/hold_bad.log

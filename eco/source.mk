@@ -8,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_COPY    := rtl tb tests doc design.json
 
 .PHONY: eco-source eco-bench eco-synth eco-synth-frozen eco-source-bad eco-bench-bad \
-        eco-synth-bad
+        eco-synth-bad eco-design-json-bad
 
 # ----------------------------------------------------------------------------
 # Patched copy of the frozen sources
@@ -25,8 +25,12 @@ define eco_apply
 	done
 endef
 
+# Sign-off reads design.json's files from the project's root, so the
+# copy's design.json is made to name the copy's RTL, bench and
+# specification (eco/design_json.py).
 eco-source:
 	$(call eco_apply,$(ECO_SRC),$(ECO_PATCHES))
+	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC)
 
 # ----------------------------------------------------------------------------
 # Bench on the patched copy
@@ -71,6 +75,17 @@ eco-source-bad:
 	if ( $(call eco_apply,$(ECO_DIR)/bad/src,$(ECO_DIR)/bad/moved.patch) ) \
 	  > $(ECO_DIR)/bad/moved.log 2>&1; then exit 1; fi
 	grep -q "FAILED" $(ECO_DIR)/bad/moved.log
+
+# design.json pointed at a copy that lacks the patched control file must
+# fail: every rewritten path has to match a file.
+eco-design-json-bad: eco-source
+	rm -rf $(ECO_DIR)/bad/json && mkdir -p $(ECO_DIR)/bad/json
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/doc $(ECO_DIR)/bad/json/
+	cp design.json $(ECO_DIR)/bad/json/design.json
+	rm $(ECO_DIR)/bad/json/rtl/common/swl_pkg.sv
+	if $(PYTHON) eco/design_json.py $(ECO_DIR)/bad/json/design.json $(ECO_DIR)/bad/json \
+	  > $(ECO_DIR)/bad/json.log 2>&1; then exit 1; fi
+	grep -q "matches no file" $(ECO_DIR)/bad/json.log
 
 # The patched bench on the frozen RTL: the axi run and the OVFL test alone
 # must fail on the old block revision and the unmapped OVFL address.

@@ -16,6 +16,10 @@ read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source_env_var_if_exists PRE_FINAL_REPORT_TCL
+# The clock measurement procedures (::clock_arrival) come with the flow's
+# SDC, from sign-off's SDC helpers; the session reads the written SDC of
+# the final stage, which has none, so they are read here.
+source /opt/signoff/sdc.tcl
 source $::env(TOP_CLOCK_MEASURE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -41,6 +45,13 @@ set chain_slow     30.0 ;# ps, delay of one chain buffer at SS
 set flag_count     4
 
 proc timing_summary {label} {
+  # the worst setup paths of the slow corner and the worst hold paths of
+  # the fast corner, for the run record
+  set report $::env(REPORTS_DIR)/ovfl_paths_$label.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance input_pin} -digits 1 > $report
+  report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance input_pin} -digits 1 >> $report
   foreach name [sta::scenes] {
     set scene [sta::find_scene $name]
     utl::info FLW 1001 [format "ovfl %s %s: setup WNS %s TNS %s, hold WNS %s" $label $name \
@@ -215,15 +226,16 @@ proc centre_of {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# gate KIND NAME ANCHORS PIN NET ...: a cell of the given kind whose output
-# drives a new net of its own name
+# gate KIND NAME ANCHORS PIN NET ...: a cell NAME_cell of the given kind
+# whose output drives a new net NAME. A cell and a net must not share a
+# name, or the written Verilog netlist cannot be read back.
 proc gate {kind name anchors args} {
   global block db flavour new_cells
   set master [$db findMaster ${kind}_$flavour]
   if {$master eq "NULL"} {
     utl::error FLW 1008 "ovfl: no master ${kind}_$flavour"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_cell]
   foreach {pin net} $args {
     [$inst findITerm $pin] connect $net
   }
@@ -287,8 +299,13 @@ set refused     [gate AND2x2 ovfl_write_refused $control A $write_select B $full
 #   next = reset_n & (set | (flag & !(clear & data[p])))
 #        = !(!reset_n | (set_n & (flag_n | (clear & data[p]))))
 # which is one AOI21 after one AO21.
-set reset_n_inverted [inverted "u_reset.core_reset_n"]
+# The reset register's output starts the core reset tree into the
+# partitions, whose setup slack at SS was over 11.5 ps before the change.
+# The four flag loads on that net, wired to the flags in u_control, left
+# it at +1.9 ps in a trial, so a buffer beside the reset register drives
+# them.
 set reset_register   [register "u_reset.core_reset_n"]
+set reset_n_inverted [gate BUFx2 ovfl_reset [list $reset_register] A [inverted "u_reset.core_reset_n"]]
 set scan_master      [$db findMaster SDFHx1_$flavour]
 set flags {}
 set flag_n_nets {}
@@ -616,6 +633,26 @@ dict for {name net} $rerouted {
 utl::info FLW 1020 "ovfl: [dict size $rerouted] nets to route again: [join [lsort [dict keys $rerouted]] {, }]"
 global_route -end_incremental
 
+# Every other routed net is held as special wiring for the route
+# (hold_wires.tcl), so that the router routes the changed nets alone and
+# leaves the rest as they are.
+source $::env(ECO_HOLD_WIRES)
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+  lappend held $net
+}
+hold_wires $held $::env(REPORTS_DIR)/ovfl_hold.def
+clear_access_points
+set local {}
+dict for {name net} $rerouted {
+  if {[llength [$net getGuides]] == 0} {
+    local_guides $net
+    lappend local $name
+  }
+}
+utl::info FLW 1035 "ovfl: [llength $local] nets without global-route guides given local ones: [join $local {, }]"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -673,6 +710,13 @@ for {set round 1} {$round <= 3 && !$routed} {incr round} {
 if {!$routed} {
   utl::error FLW 1024 "ovfl: detailed route did not finish in three rounds"
 }
+
+release_wires $held
+set changed [check_held $held $::env(REPORTS_DIR)/ovfl_held.def]
+if {$changed} {
+  utl::error FLW 1033 "ovfl: $changed held nets changed their wires"
+}
+utl::info FLW 1034 "ovfl: [llength $held] held nets released, their DEF routing unchanged"
 
 # ----------------------------------------------------------------------------
 # Fillers
@@ -747,11 +791,18 @@ utl::info FLW 1019 "ovfl: $restored of [llength $fillers] fillers kept, $refille
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
+# The database is written before the checks and the extraction: the
+# extractor orders every wire again (as a tree of paths, without the short
+# patches of the detailed router), and a database written after it lost
+# the held nets' routing as the router wrote it. It takes its final name
+# once every check has passed.
+write_db $::env(ECO_OUT).part
+
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/ovfl_antennas.log]
 if {$antennas > 0} {
   utl::error FLW 1025 "ovfl: $antennas nets break the antenna rules"
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   utl::error FLW 1026 "ovfl: the design has unrouted nets"
 }
 if {[detailed_route_num_drvs] > 0} {
@@ -785,4 +836,4 @@ foreach flag $flags leaf $flag_leaves {
 utl::info FLW 1029 [format "ovfl: %d cells added, %d nets routed again, top scan segments %s to %s, %.1f min" \
   [llength $added] [dict size $rerouted] [join $chains_before /] [join $chains_after /] \
   [expr {([clock seconds] - $start_time) / 60.0}]]
-write_db $::env(ECO_OUT)
+file rename -force $::env(ECO_OUT).part $::env(ECO_OUT)

@@ -23,11 +23,12 @@ gds   = "$build/top_ovfl/results/6_final.gds"
 # The ECO adds cells and wires to the released top and moves no cell. The
 # four flags are new sinks of two core_clk leaves, which is the only change
 # to the clock tree, and the fillers under the new cells give way to
-# narrower ones.
+# narrower ones. Only the changed nets are routed again, on M1 to M6 (run
+# R30); every other net keeps its wires.
 [frozen]
 start  = "$build/top/eco/results/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 except = ["u_control.overflow_flags*", "FILLER_*"]
 reason = "the OVFL flags are new core_clk sinks on the nearest existing leaf buffers, with no new tree cell, and the fillers that lay under the new cells were removed and their free sites filled again"
 

@@ -94,7 +94,7 @@
  2.2 Table partition
  -------------------
  
-@@ -1061,7 +1080,8 @@
+@@ -1076,7 +1095,8 @@
         pending swap, the admit bit of every bucket after the swap
     * - axi
       - Register access, every error of the interface specification's
@@ -104,7 +104,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1913,3 +1933,127 @@
+@@ -1928,3 +1948,206 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
@@ -117,10 +117,10 @@
 +
 +Block revision 2 adds the overflow flags (OVFL at 0x01C) and reads
 +0x53574C02 from ID (interface specification, section 7.2). It is made
-+as an ECO on the routed database of the signed-off top (run R22), with
-+no new layout of the top and no change to the partition. The released
-+RTL, bench and documents stay as they are, so that ``make`` still
-+rebuilds release 1.1. The revision is held as unified diffs in
++as an ECO on the routed database of the signed-off top of release 1.2,
++with no new layout of the top and no change to the partition. The
++released RTL, bench and documents stay as they are, so that ``make``
++still rebuilds release 1.2. The revision is held as unified diffs in
 +``eco/patches``, which ``make eco-source`` applies without fuzz to a
 +copy of the sources in ``$(BUILD)/eco/src``. The RTL change is given in
 +the following table.
@@ -232,3 +232,82 @@
 +``eco-source-bad``     A patch whose context has moved, which must fail
 +``eco-bench-bad``      The patched bench on the frozen RTL, which must fail
 +=====================  ====================================================
++
++``eco-source`` also rewrites the copy's design.json so that it names the
++copy's RTL, bench and specification (``eco/design_json.py``), since
++sign-off reads the files of design.json from the project's root;
++``eco-design-json-bad`` must fail on a copy that lacks a named file.
++
++10.4 Change on the layout
++-------------------------
++
++``make top-ovfl`` runs ``eco/top_ovfl.tcl`` on the routed and repaired
++top of ``make top`` and writes the ECO top into ``$(BUILD)/top_ovfl``.
++The script finds every register by its name in the synthesized netlist
++and every pin by its function, so it applies to the database as make
++rebuilds it. The estimate of what it adds is given in the following
++table. It was written after the first trial of the script (record R25),
++which placed the 47 cells of the function without the reset buffer, and
++not before it.
++
++====================================  =====  ================================
++Part                                  Cells  Kind and place
++====================================  =====  ================================
++Address decode, words 0 and 7         6      AND4, AND3, AND2, NOR3, beside
++                                             the held_word registers
++Access strobes                        11     INV, AND2, NOR2, NAND2, NAND3,
++                                             beside the control state
++Flags                                 20     4 SDFHx1 scan flops and 16
++                                             gates (AND4, INV, AO21, AOI21
++                                             for each), beside the
++                                             count_overflow registers
++Reset buffer                          1      BUFx2 beside the core reset
++                                             register, so that the flags do
++                                             not load the reset tree's root
++Read data and response splice         10     NOR2, AO21, OR3, OR2, AND2,
++                                             OA21, beside response_data
++Hold and delay cells                  0-14   at most one for each of the 14
++                                             endpoints that the change adds
++                                             or splices (flag D and SI,
++                                             response, response_data)
++Total                                 48-62
++====================================  =====  ================================
++
++The new cells are legalized alone, with every other instance locked, so
++no cell of the start database moves. The fillers under them are removed
++and the rest of their spans filled again with fillers of their flavour.
++The four flags hang on the nearest leaf buffers of the core_clk tree
++(no new tree cell) and are stitched after the nearest core_clk scan flop
++of top segment 6, which grows from 504 to 508 flops, so the chain from
++scan_in[6] to scan_out[6] is four flops longer than in section 8.2 and
++the other chains keep their lengths. Only the nets whose connections
++changed are routed again. Every other net is handed to the detailed
++router as fixed special wiring (``eco/hold_wires.tcl``) and written
++back from its own routing afterwards, and the script fails if any such
++net's routing differs from the start (``make top-ovfl-hold-bad`` shows
++that check failing on a net written back short).
++
++The figures of the change on the top of release 1.2 (run R30, on a copy
++of run R27's top, whose stage inputs equal release 1.2's) are given in
++the following table.
++
++======================================  ===================================
++Figure                                  Run R30
++======================================  ===================================
++Cells added                             49: 48 of the function, 1 hold
++                                        buffer (on flag 2's scan input)
++Start cells moved or resized            0
++Fillers                                 63 removed, 79 narrower put back
++Nets routed again                       93, on M1 to M6
++Detailed route                          converged in its first round, 3.4
++                                        minutes on six threads, no
++                                        violation
++Setup at SS, whole top (flow's          +10.1 ps before and after
++constraints)
++Hold at FF, whole top                   +4.8 ps before and after
++Least setup of a new endpoint at SS     +134.7 ps (response_data[3])
++Least hold of a new endpoint at FF      +26.2 ps (a flag's scan input)
++Flags against their leaves' other       within the other sinks' spread
++sinks                                   (492.1 to 493.3 ps at SS, 307.5 to
++                                        308.6 ps at FF)
++======================================  ===================================
