@@ -18,6 +18,7 @@
 #                         wire of a special net)
 #   check_held NETS DEF   writes DEF again and counts the held nets whose
 #                         routing statements differ from those before
+#   wire_shapes DEF LAYERS   the routed signal shapes on some layers
 #   local_guides NET      guides for a net whose pins lie in one gcell
 #   clear_access_points   drops the pin access points stored in the
 #                         database before the router writes its own
@@ -36,6 +37,10 @@ proc hold_unescape {name} {
 proc hold_rect {swire layer x1 y1 x2 y2} {
   if {$x1 > $x2} { lassign [list $x2 $x1] x1 x2 }
   if {$y1 > $y2} { lassign [list $y2 $y1] y1 y2 }
+  if {$swire eq "collect"} {
+    lappend ::hold_shapes [list [$layer getName] $x1 $y1 $x2 $y2]
+    return
+  }
   if {(($x2 - $x1) % 2) && (($y2 - $y1) % 2)} {
     utl::error FLW 1040 "hold_wires: shape ($x1 $y1 $x2 $y2) on [$layer getName] is odd in both directions"
   }
@@ -121,7 +126,15 @@ proc hold_path {swire layer tokens net_name} {
         if {$via eq "NULL"} {
           utl::error FLW 1046 "hold_wires: $token of $net_name is neither a via nor a keyword"
         }
-        odb::dbSBox_create $swire $via $px $py COREWIRE
+        if {$swire eq "collect"} {
+          foreach box [$via getBoxes] {
+            lappend ::hold_shapes [list [[$box getTechLayer] getName] \
+              [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+              [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]]
+          }
+        } else {
+          odb::dbSBox_create $swire $via $px $py COREWIRE
+        }
         if {[[$via getBottomLayer] getName] eq [$layer getName]} {
           set layer [$via getTopLayer]
         } else {
@@ -179,10 +192,12 @@ proc hold_wires {nets def_file} {
   write_def $def_file
   set hold_routes [hold_read $def_file $wanted]
   set shapes 0
+  set held {}
   dict for {name net} $wanted {
     if {![dict exists $hold_routes $name]} {
       utl::error FLW 1048 "hold_wires: no routing of $name found in $def_file"
     }
+    lappend held $net
     set swire [odb::dbSWire_create $net ROUTED]
     foreach statement [dict get $hold_routes $name] {
       lassign $statement layer_name tokens
@@ -198,7 +213,31 @@ proc hold_wires {nets def_file} {
     $net clearGuides
     $net setSpecial
   }
-  utl::info FLW 1049 "hold_wires: [dict size $wanted] nets held as special wiring, $shapes shapes"
+  utl::info FLW 1049 "hold_wires: [llength $held] nets held as special wiring, $shapes shapes"
+}
+
+# wire_shapes DEF LAYERS: the shapes of every routed signal net on the
+# given layers, as {layer x1 y1 x2 y2}, read from DEF as hold_wires reads
+# them
+proc wire_shapes {def_file layers} {
+  global hold_tech hold_block
+  set hold_block [ord::get_db_block]
+  set hold_tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach net [$hold_block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set wanted [hold_unescape [$net getName]] $net
+    }
+  }
+  write_def $def_file
+  set ::hold_shapes {}
+  dict for {name statements} [hold_read $def_file $wanted] {
+    foreach statement $statements {
+      lassign $statement layer_name tokens
+      hold_path collect [$hold_tech findLayer $layer_name] $tokens $name
+    }
+  }
+  return [lsearch -all -inline -regexp $::hold_shapes "^([join $layers |]) "]
 }
 
 # hold_encode NET STATEMENTS: the net's wire written again from its DEF

@@ -21,6 +21,7 @@ source_env_var_if_exists PRE_FINAL_REPORT_TCL
 # the final stage, which has none, so they are read here.
 source /opt/signoff/sdc.tcl
 source $::env(TOP_CLOCK_MEASURE)
+source $::env(ECO_HOLD_WIRES)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -282,7 +283,7 @@ set is_ovfl     [gate AND2x2 ovfl_word_match $word_registers A $upper_zero B $lo
 
 set execute     [gate INVx1 ovfl_execute $control A $execute_n]
 set read_select [gate AND2x2 ovfl_read_select $control A $execute B $write_n]
-set write_select [gate NOR2x1 ovfl_write_select $control A $execute_n B [gate INVx1 ovfl_write $control A $write_n]]
+set write_select [gate NOR2x1 ovfl_write_select $control A $execute_n B $write_n]
 
 set read_ovfl_n [gate NAND2x1 ovfl_read_match_n $control A $read_select B $is_ovfl]
 set read_id_n   [gate NAND3x1 ovfl_read_id_n $control A $read_select B $upper_zero C $low_zero]
@@ -406,7 +407,199 @@ proc place_new {cells} {
   }
 }
 
-place_new $new_cells
+# The fillers' sites are free for the new cells, but the existing routing
+# has M1 wires and via pads over some of them, which a new cell's own M1
+# would short (sign-off's lvs found five such shorts). Those spots are
+# blocked while new cells are legalized.
+set row_height [[lindex $fillers 0 1] getHeight]
+set row_origin [expr {[lindex $fillers 0 3] % $row_height}]
+set free_rows [dict create]
+foreach entry $fillers {
+  lassign $entry name master x y
+  dict lappend free_rows $y [list $x [expr {$x + [$master getWidth]}]]
+}
+set m1_spacing [[[$db getTech] findLayer M1] getSpacing]
+set m1_blocks {}
+foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_start.def {M1}] {
+  lassign $shape layer x1 y1 x2 y2
+  set first [expr {$row_origin + (($y1 - $m1_spacing - $row_origin) / $row_height) * $row_height}]
+  set free 0
+  for {set y $first} {$y < $y2 + $m1_spacing} {incr y $row_height} {
+    if {![dict exists $free_rows $y]} continue
+    foreach span [dict get $free_rows $y] {
+      lassign $span low high
+      if {$low < $x2 + $m1_spacing && $high > $x1 - $m1_spacing} {
+        set free 1
+      }
+    }
+  }
+  if {$free} {
+    lappend m1_blocks [list [expr {$x1 - $m1_spacing}] [expr {$y1 - $m1_spacing}] \
+      [expr {$x2 + $m1_spacing}] [expr {$y2 + $m1_spacing}]]
+  }
+}
+utl::info FLW 1036 "ovfl: [llength $m1_blocks] existing M1 shapes on free sites"
+
+# place_clear CELLS: place_new with those spots blocked, and a check that
+# no new cell stands on one
+proc place_clear {cells} {
+  global block m1_blocks
+  set blockages [lmap area $m1_blocks {odb::dbBlockage_create $block {*}$area}]
+  place_new $cells
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set covered 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach area $m1_blocks {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        utl::warn FLW 1037 "ovfl: [$inst getName] stands on existing M1 wiring"
+        incr covered
+        break
+      }
+    }
+  }
+  if {$covered} {
+    utl::error FLW 1038 "ovfl: $covered new cells stand on existing M1 wiring"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Flags clear of the M2 wiring
+# ----------------------------------------------------------------------------
+# The scan flop has M2 and V1 shapes of its own, and the existing M2
+# wiring crosses the free sites, so a flag placed by the legalizer shorted
+# the wires above it (sign-off's lvs found it at all four flags). Each
+# flag is placed instead on the free site nearest to its anchors where
+# its M2 and V1 shapes keep the layers' spacing from every existing
+# shape, and locked there.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bucket 2000
+set wiring [dict create]
+foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_wiring.def {M2 V1}] {
+  lassign $shape layer x1 y1 x2 y2
+  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+      dict lappend wiring $i,$j $shape
+    }
+  }
+}
+
+# flag_shapes MASTER: its M2 and V1 boxes, as {layer x1 y1 x2 y2}
+proc flag_shapes {master} {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set shapes {}
+  foreach box $boxes {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in {M2 V1}} {
+      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+# flag_clear SHAPES X Y ORIENT HEIGHT: no shape of the flag at that place
+# comes within its layer's spacing of an existing one
+proc flag_clear {shapes x y orient height} {
+  global wiring bucket db
+  foreach shape $shapes {
+    lassign $shape layer a1 b1 a2 b2
+    if {$orient eq "MX"} {
+      lassign [list [expr {$height - $b2}] [expr {$height - $b1}]] b1 b2
+    }
+    set space [[[$db getTech] findLayer $layer] getSpacing]
+    set x1 [expr {$x + $a1 - $space}]
+    set y1 [expr {$y + $b1 - $space}]
+    set x2 [expr {$x + $a2 + $space}]
+    set y2 [expr {$y + $b2 + $space}]
+    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+      for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+        if {![dict exists $wiring $i,$j]} continue
+        foreach other [dict get $wiring $i,$j] {
+          lassign $other other_layer c1 d1 c2 d2
+          if {$other_layer eq $layer && $c1 < $x2 && $c2 > $x1 && $d1 < $y2 && $d2 > $y1} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Free spans of each row: the fillers' sites, merged
+set spans [dict create]
+foreach entry [lsort -integer -index 2 $fillers] {
+  lassign $entry name master x y
+  set high [expr {$x + [$master getWidth]}]
+  if {[dict exists $spans $y] && [lindex [dict get $spans $y] end 1] == $x} {
+    set last [lindex [dict get $spans $y] end]
+    dict set spans $y [lreplace [dict get $spans $y] end end [list [lindex $last 0] $high]]
+  } else {
+    dict lappend spans $y [list $x $high]
+  }
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set taken {}
+foreach flag $flags {
+  set master [$flag getMaster]
+  set shapes [flag_shapes $master]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$flag getLocation] anchor_x anchor_y
+  set candidates {}
+  dict for {y row_spans} $spans {
+    if {abs($y - $anchor_y) > 20 * $height} continue
+    foreach span $row_spans {
+      lassign $span low high
+      for {set x $low} {$x + $width <= $high} {incr x $site_width} {
+        lappend candidates [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $x $y]
+      }
+    }
+  }
+  set placed 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    set overlap 0
+    foreach other $taken {
+      lassign $other ox oy ow
+      if {$oy == $y && $x < $ox + $ow && $x + $width > $ox} {
+        set overlap 1
+      }
+    }
+    if {$overlap} continue
+    set orient [dict get $row_orient $y]
+    if {![flag_clear $shapes $x $y $orient $height]} continue
+    $flag setOrient $orient
+    $flag setLocation $x $y
+    $flag setPlacementStatus LOCKED
+    lappend taken [list $x $y $width]
+    utl::info FLW 1039 [format "ovfl: %s at (%.3f, %.3f) %s, %.1f um from its anchors" \
+      [$flag getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient \
+      [expr {double($distance) / $dbu}]]
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    utl::error FLW 1054 "ovfl: no free site clear of the wiring for [$flag getName]"
+  }
+}
+
+place_clear [lmap inst $new_cells {if {$inst in $flags} continue; set inst}]
+foreach flag $flags {
+  $flag setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -596,7 +789,13 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-place_new $added
+foreach flag $flags {
+  $flag setPlacementStatus LOCKED
+}
+place_clear [lmap inst $added {if {$inst in $flags} continue; set inst}]
+foreach flag $flags {
+  $flag setPlacementStatus PLACED
+}
 endpoint_report repaired
 
 # ----------------------------------------------------------------------------
@@ -636,7 +835,6 @@ global_route -end_incremental
 # Every other routed net is held as special wiring for the route
 # (hold_wires.tcl), so that the router routes the changed nets alone and
 # leaves the rest as they are.
-source $::env(ECO_HOLD_WIRES)
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
@@ -659,7 +857,9 @@ utl::info FLW 1035 "ovfl: [llength $local] nets without global-route guides give
 # The router can stop on a pin without an access point (DRT-1231), often
 # on a net that kept its wires. The nets it names lose their wires too and
 # the route starts again, for up to three rounds.
-set route_args [list -output_drc $::env(REPORTS_DIR)/ovfl_drc.rpt -verbose 1]
+# Each round stops after twenty passes (run R30 converged in seven or
+# stayed at one violation from the sixth to the 64th)
+set route_args [list -output_drc $::env(REPORTS_DIR)/ovfl_drc.rpt -verbose 1 -droute_end_iter 20]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
@@ -679,36 +879,54 @@ proc pin_net {name} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
-set routed 0
-for {set round 1} {$round <= 3 && !$routed} {incr round} {
-  set round_start [clock seconds]
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    set routed 1
-    utl::info FLW 1021 [format "ovfl: detailed route finished in round %d (%.1f min)" \
-      $round [expr {([clock seconds] - $round_start) / 60.0}]]
-    break
-  }
-  set blocked [dict create]
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set net [pin_net $pin]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set blocked [$net getName] $net
-    }
-  }
-  if {[dict size $blocked] == 0} {
-    utl::error FLW 1022 "ovfl: detailed route stopped without naming a pin ($message)"
-  }
-  dict for {name net} $blocked {
-    if {[$net getWire] ne "NULL"} {
+# The router can stop on a pin without an access point (DRT-1231). The
+# nets that it names are then routed again as well, for up to three
+# rounds; a held net among them stops the stage.
+proc free_nets {nets} {
+  global rerouted
+  set freed {}
+  foreach net $nets {
+    if {[$net isSpecial]} {
+      utl::error FLW 1058 "ovfl: held net [$net getName] has a pin without an access point"
+    } elseif {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set rerouted $name $net
+    dict set rerouted [$net getName] $net
+    lappend freed [$net getName]
   }
-  utl::warn FLW 1023 "ovfl: round $round stopped on pins without access points, nets freed:\
-    [join [dict keys $blocked] {, }]"
+  return $freed
+}
+
+set routed 0
+for {set round 1} {$round <= 3} {incr round} {
+  set round_start [clock seconds]
+  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    set blocked {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      set net [pin_net $pin]
+      if {$net ne "NULL" && [lsearch -exact $blocked $net] < 0} {
+        lappend blocked $net
+      }
+    }
+    if {[llength $blocked] == 0} {
+      utl::error FLW 1022 "ovfl: detailed route stopped without naming a pin ($message)"
+    }
+    utl::warn FLW 1023 "ovfl: round $round stopped on pins without access points, nets freed:\
+      [join [free_nets $blocked] {, }]"
+    foreach net $held {
+      $net clearGuides
+    }
+    clear_access_points
+    continue
+  }
+  set left [detailed_route_num_drvs]
+  utl::info FLW 1021 [format "ovfl: detailed route round %d ended in %.1f min with %d violations" \
+    $round [expr {([clock seconds] - $round_start) / 60.0}] $left]
+  set routed [expr {$left == 0}]
+  break
 }
 if {!$routed} {
-  utl::error FLW 1024 "ovfl: detailed route did not finish in three rounds"
+  utl::error FLW 1024 "ovfl: detailed route left [detailed_route_num_drvs] violations"
 }
 
 release_wires $held

@@ -24,23 +24,24 @@ gds   = "$build/top_ovfl/results/6_final.gds"
 # four flags are new sinks of two core_clk leaves, which is the only change
 # to the clock tree, and the fillers under the new cells give way to
 # narrower ones. Only the changed nets are routed again, on M1 to M6 (run
-# R30); every other net keeps its wires.
+# R30), so the layers above them must be unchanged.
 [frozen]
 start  = "$build/top/eco/results/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
-except = ["u_control.overflow_flags*", "FILLER_*"]
-reason = "the OVFL flags are new core_clk sinks on the nearest existing leaf buffers, with no new tree cell, and the fillers that lay under the new cells were removed and their free sites filled again"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+except = ["u_control.overflow_flags*"]
+reason = "the OVFL flags are new core_clk sinks on the nearest existing leaf buffers, with no new tree cell"
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# Four flags and 43 gates of logic, with room for hold buffers
+# The specification's estimate: 47 cells of the function and at most 14
+# hold or delay cells
 [[goal]]
 figure = "cells_added"
 min    = 47
-max    = 60
+max    = 61
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -104,7 +104,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1928,3 +1948,206 @@
+@@ -1928,3 +1948,188 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
@@ -247,7 +247,6 @@
 +and every pin by its function, so it applies to the database as make
 +rebuilds it. The estimate of what it adds is given in the following
 +table. It was written after the first trial of the script (record R25),
-+which placed the 47 cells of the function without the reset buffer, and
 +not before it.
 +
 +====================================  =====  ================================
@@ -255,7 +254,7 @@
 +====================================  =====  ================================
 +Address decode, words 0 and 7         6      AND4, AND3, AND2, NOR3, beside
 +                                             the held_word registers
-+Access strobes                        11     INV, AND2, NOR2, NAND2, NAND3,
++Access strobes                        10     INV, AND2, NOR2, NAND2, NAND3,
 +                                             beside the control state
 +Flags                                 20     4 SDFHx1 scan flops and 16
 +                                             gates (AND4, INV, AO21, AOI21
@@ -270,7 +269,7 @@
 +                                             endpoints that the change adds
 +                                             or splices (flag D and SI,
 +                                             response, response_data)
-+Total                                 48-62
++Total                                 47-61
 +====================================  =====  ================================
 +
 +The new cells are legalized alone, with every other instance locked, so
@@ -287,27 +286,10 @@
 +net's routing differs from the start (``make top-ovfl-hold-bad`` shows
 +that check failing on a net written back short).
 +
-+The figures of the change on the top of release 1.2 (run R30, on a copy
-+of run R27's top, whose stage inputs equal release 1.2's) are given in
-+the following table.
-+
-+======================================  ===================================
-+Figure                                  Run R30
-+======================================  ===================================
-+Cells added                             49: 48 of the function, 1 hold
-+                                        buffer (on flag 2's scan input)
-+Start cells moved or resized            0
-+Fillers                                 63 removed, 79 narrower put back
-+Nets routed again                       93, on M1 to M6
-+Detailed route                          converged in its first round, 3.4
-+                                        minutes on six threads, no
-+                                        violation
-+Setup at SS, whole top (flow's          +10.1 ps before and after
-+constraints)
-+Hold at FF, whole top                   +4.8 ps before and after
-+Least setup of a new endpoint at SS     +134.7 ps (response_data[3])
-+Least hold of a new endpoint at FF      +26.2 ps (a flag's scan input)
-+Flags against their leaves' other       within the other sinks' spread
-+sinks                                   (492.1 to 493.3 ps at SS, 307.5 to
-+                                        308.6 ps at FF)
-+======================================  ===================================
++The flags are placed by the script itself, on the free site nearest
++to their anchors where their own M2 and V1 shapes keep their spacing
++from the existing wiring, since the legalizer put them under existing
++M2 wires (record R30). The route of the change does not converge yet:
++with the flags placed clear, one or two M2 shorts stay at the pins of a
++new gate beside a flag, so the ECO has no routed database and no
++figures of its own (record R30).
