@@ -10,7 +10,9 @@ TOP_OVFL         := $(BUILD)/top_ovfl
 TOP_OVFL_RESULTS := $(TOP_OVFL)/results
 TOP_OVFL_REPORTS := $(TOP_OVFL)/reports
 TOP_OVFL_SYNTH   ?= $(BUILD)/eco/synth/results/1_2_yosys.v
-TOP_OVFL_ORFS     = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top_ovfl) \
+# The stage runs on three threads, those of run R30, whose route it repeats
+OVFL_CORES       := 3
+TOP_OVFL_ORFS     = $(ORFS) NUM_CORES=$(OVFL_CORES) DESIGN_CONFIG=flow/top/config.mk $(call orfs_dirs,top_ovfl) \
                     TOP_SDC=$(TOP_SDC) SRAM_LIB_DIR=$(BUILD)/lib PART_VIEWS=$(PART_VIEWS) \
                     TOP_FLOW_VIEWS=$(TOP_FLOW_VIEWS)
 

@@ -391,94 +391,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# place_new CELLS: legalize the given cells, every other instance locked
-proc place_new {cells} {
-  global block
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The fillers' sites are free for the new cells, but the existing routing
-# has M1 wires and via pads over some of them, which a new cell's own M1
-# would short (sign-off's lvs found five such shorts). Those spots are
-# blocked while new cells are legalized.
-set row_height [[lindex $fillers 0 1] getHeight]
-set row_origin [expr {[lindex $fillers 0 3] % $row_height}]
-set free_rows [dict create]
-foreach entry $fillers {
-  lassign $entry name master x y
-  dict lappend free_rows $y [list $x [expr {$x + [$master getWidth]}]]
-}
-set m1_spacing [[[$db getTech] findLayer M1] getSpacing]
-set m1_blocks {}
-foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_start.def {M1}] {
-  lassign $shape layer x1 y1 x2 y2
-  set first [expr {$row_origin + (($y1 - $m1_spacing - $row_origin) / $row_height) * $row_height}]
-  set free 0
-  for {set y $first} {$y < $y2 + $m1_spacing} {incr y $row_height} {
-    if {![dict exists $free_rows $y]} continue
-    foreach span [dict get $free_rows $y] {
-      lassign $span low high
-      if {$low < $x2 + $m1_spacing && $high > $x1 - $m1_spacing} {
-        set free 1
-      }
-    }
-  }
-  if {$free} {
-    lappend m1_blocks [list [expr {$x1 - $m1_spacing}] [expr {$y1 - $m1_spacing}] \
-      [expr {$x2 + $m1_spacing}] [expr {$y2 + $m1_spacing}]]
-  }
-}
-utl::info FLW 1036 "ovfl: [llength $m1_blocks] existing M1 shapes on free sites"
-
-# place_clear CELLS: place_new with those spots blocked, and a check that
-# no new cell stands on one
-proc place_clear {cells} {
-  global block m1_blocks
-  set blockages [lmap area $m1_blocks {odb::dbBlockage_create $block {*}$area}]
-  place_new $cells
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  set covered 0
-  foreach inst $cells {
-    set box [$inst getBBox]
-    foreach area $m1_blocks {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-        utl::warn FLW 1037 "ovfl: [$inst getName] stands on existing M1 wiring"
-        incr covered
-        break
-      }
-    }
-  }
-  if {$covered} {
-    utl::error FLW 1038 "ovfl: $covered new cells stand on existing M1 wiring"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Flags clear of the M2 wiring
-# ----------------------------------------------------------------------------
-# The scan flop has M2 and V1 shapes of its own, and the existing M2
-# wiring crosses the free sites, so a flag placed by the legalizer shorted
-# the wires above it (sign-off's lvs found it at all four flags). Each
-# flag is placed instead on the free site nearest to its anchors where
-# its M2 and V1 shapes keep the layers' spacing from every existing
-# shape, and locked there.
+# The scan flop has M2 and V1 shapes
+# of its own, and the existing M2 wiring crosses the free sites, so a flag
+# placed by the legalizer shorted the wires above it (sign-off's lvs found
+# it at all four flags). Each new cell is placed instead on the free site
+# nearest to its anchors where its M1, M2 and V1 shapes keep the layers'
+# spacing from every existing shape, and locked there.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bucket 2000
 set wiring [dict create]
-foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_wiring.def {M2 V1}] {
+foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_wiring.def {M1 M2 V1 V2 M3}] {
   lassign $shape layer x1 y1 x2 y2
   for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
     for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
@@ -487,7 +409,7 @@ foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_wiring.def {M2 V1}] {
   }
 }
 
-# flag_shapes MASTER: its M2 and V1 boxes, as {layer x1 y1 x2 y2}
+# flag_shapes MASTER: its M1, M2 and V1 boxes, as {layer x1 y1 x2 y2}
 proc flag_shapes {master} {
   set boxes [$master getObstructions]
   foreach mterm [$master getMTerms] {
@@ -498,7 +420,7 @@ proc flag_shapes {master} {
   set shapes {}
   foreach box $boxes {
     set layer [[$box getTechLayer] getName]
-    if {$layer in {M2 V1}} {
+    if {$layer in {M1 M2 V1}} {
       lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
@@ -551,13 +473,115 @@ foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
+# Every new gate needs a way up from each of its pins that keeps its
+# spacing from the existing wiring: with the wiring held, the router found
+# none at the pins of a gate beside a flag and left M2 shorts there (R30).
+# So every new cell is placed by the same search, on the nearest free site
+# where its own shapes are clear and each signal pin has such a way.
+set m2_tracks [[$block findTrackGrid [[$db getTech] findLayer M2]] getGridY]
+set track_origin [lindex $m2_tracks 0]
+set track_pitch [expr {[lindex $m2_tracks 1] - $track_origin}]
+set via_boxes [dict create]
+foreach name {VIA12 VIA23} {
+  foreach box [[[$db getTech] findVia $name] getBoxes] {
+    dict lappend via_boxes [[$box getTechLayer] getName] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# pin_boxes MASTER: the M1 boxes of each signal pin, {pin {x1 y1 x2 y2} ...}
+proc pin_boxes {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M1"} {
+          lappend pins [$mterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# shape_clear LAYER X1 Y1 X2 Y2: no existing shape on the layer within its
+# spacing of the box
+proc shape_clear {layer x1 y1 x2 y2} {
+  global wiring bucket db
+  set space [[[$db getTech] findLayer $layer] getSpacing]
+  set x1 [expr {$x1 - $space}]
+  set y1 [expr {$y1 - $space}]
+  set x2 [expr {$x2 + $space}]
+  set y2 [expr {$y2 + $space}]
+  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+      if {![dict exists $wiring $i,$j]} continue
+      foreach other [dict get $wiring $i,$j] {
+        lassign $other other_layer c1 d1 c2 d2
+        if {$other_layer eq $layer && $c1 < $x2 && $c2 > $x1 && $d1 < $y2 && $d2 > $y1} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# pins_reachable PINS X Y ORIENT HEIGHT: each pin has a spot on an M2
+# track over its M1 where a stacked VIA12 and VIA23 (their V1, M2, V2 and
+# M3 shapes) keep clear of the existing wiring, so that the router can
+# leave the pin upwards even where M2 is taken on both sides
+proc pins_reachable {pins x y orient height} {
+  global track_origin track_pitch via_boxes
+  set reached [dict create]
+  foreach {pin box} $pins {
+    if {[dict exists $reached $pin]} continue
+    lassign $box a1 b1 a2 b2
+    if {$orient eq "MX"} {
+      lassign [list [expr {$height - $b2}] [expr {$height - $b1}]] b1 b2
+    }
+    set cx [expr {$x + ($a1 + $a2) / 2}]
+    set low [expr {$y + $b1}]
+    set high [expr {$y + $b2}]
+    set track [expr {$track_origin + (($low - $track_origin + $track_pitch - 1) / $track_pitch) * $track_pitch}]
+    for {} {$track <= $high} {incr track $track_pitch} {
+      set clear 1
+      dict for {layer boxes} $via_boxes {
+        if {$layer eq "M1"} continue
+        foreach via_box $boxes {
+          lassign $via_box c1 d1 c2 d2
+          if {![shape_clear $layer [expr {$cx + $c1}] [expr {$track + $d1}] [expr {$cx + $c2}] [expr {$track + $d2}]]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} break
+      }
+      if {$clear} {
+        dict set reached $pin 1
+        break
+      }
+    }
+  }
+  set names [dict create]
+  foreach {pin box} $pins {
+    dict set names $pin 1
+  }
+  return [expr {[dict size $reached] == [dict size $names]}]
+}
+
+# place_site INST: the nearest free site to the cell's present place that
+# passes both searches; the cell is locked there
 set taken {}
-foreach flag $flags {
-  set master [$flag getMaster]
+proc place_site {inst} {
+  global spans taken row_orient site_width dbu
+  set master [$inst getMaster]
   set shapes [flag_shapes $master]
+  set pins [pin_boxes $master]
   set width [$master getWidth]
   set height [$master getHeight]
-  lassign [$flag getLocation] anchor_x anchor_y
+  lassign [$inst getLocation] anchor_x anchor_y
   set candidates {}
   dict for {y row_spans} $spans {
     if {abs($y - $anchor_y) > 20 * $height} continue
@@ -568,7 +592,6 @@ foreach flag $flags {
       }
     }
   }
-  set placed 0
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate distance x y
     set overlap 0
@@ -576,29 +599,38 @@ foreach flag $flags {
       lassign $other ox oy ow
       if {$oy == $y && $x < $ox + $ow && $x + $width > $ox} {
         set overlap 1
+        break
       }
     }
     if {$overlap} continue
     set orient [dict get $row_orient $y]
     if {![flag_clear $shapes $x $y $orient $height]} continue
-    $flag setOrient $orient
-    $flag setLocation $x $y
-    $flag setPlacementStatus LOCKED
+    if {![pins_reachable $pins $x $y $orient $height]} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
     lappend taken [list $x $y $width]
-    utl::info FLW 1039 [format "ovfl: %s at (%.3f, %.3f) %s, %.1f um from its anchors" \
-      [$flag getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient \
-      [expr {double($distance) / $dbu}]]
-    set placed 1
-    break
+    return $distance
   }
-  if {!$placed} {
-    utl::error FLW 1054 "ovfl: no free site clear of the wiring for [$flag getName]"
-  }
+  utl::error FLW 1054 "ovfl: no free site clear of the wiring for [$inst getName]"
 }
 
-place_clear [lmap inst $new_cells {if {$inst in $flags} continue; set inst}]
 foreach flag $flags {
-  $flag setPlacementStatus PLACED
+  set distance [place_site $flag]
+  lassign [$flag getLocation] x y
+  utl::info FLW 1039 [format "ovfl: %s at (%.3f, %.3f) %s, %.1f um from its anchors" \
+    [$flag getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$flag getOrient] \
+    [expr {double($distance) / $dbu}]]
+}
+set farthest 0
+foreach inst $new_cells {
+  if {$inst in $flags} continue
+  set farthest [expr {max($farthest, [place_site $inst])}]
+}
+utl::info FLW 1059 [format "ovfl: %d gates placed with their pins reachable, at most %.1f um from their anchors" \
+  [expr {[llength $new_cells] - [llength $flags]}] [expr {double($farthest) / $dbu}]]
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
@@ -789,12 +821,10 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-foreach flag $flags {
-  $flag setPlacementStatus LOCKED
-}
-place_clear [lmap inst $added {if {$inst in $flags} continue; set inst}]
-foreach flag $flags {
-  $flag setPlacementStatus PLACED
+foreach inst $added {
+  if {$inst in $new_cells} continue
+  place_site $inst
+  $inst setPlacementStatus PLACED
 }
 endpoint_report repaired
 

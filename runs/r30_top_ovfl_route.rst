@@ -18,11 +18,12 @@ on six threads (``TOP_CORES``) on the project's machine kind (AMD EPYC,
 15 cores), beside the release run on eight. Record R25 had found that
 an incremental route of the change does not converge: the router
 rerouted 129 untouched nets, mostly clock roots, and left 491
-violations after its second pass. Twenty-one runs of the stage were
+violations after its second pass. Twenty-three runs of the stage were
 made, each on the fault that the one before showed. The route converged
-with every net held, but the layout then had shorts, and with the
-shorts removed it did not converge. The ECO therefore has no routed
-database yet.
+with every net held, but the layout then had shorts; with the shorts
+removed it left one or two violations at new gates' pins, until every
+new cell was placed where each of its pins has a clear way up. The last
+run (trial 23) converged, on three threads.
 
 2. Holding the unchanged nets
 =============================
@@ -85,56 +86,61 @@ Three faults of the change were found:
   the flags under existing M2 wires. Each flag is now placed on the free
   site nearest its anchors where its M2 and V1 shapes keep their
   spacing from every existing shape (1.8 to 5.8 um from the anchors).
-  The script also blocks any free site under existing M1 wiring; there
-  was none.
+* With the flags placed clear, one or two M2 shorts stayed at the pins
+  of a gate beside a flag, between a new net and a held one (trials 17
+  and 21). The router found no access to those pins that cleared the
+  fixed wiring. Every new cell is now placed by the same search, on the
+  nearest free site where its own M1, M2 and V1 shapes are clear and
+  each signal pin has a spot on an M2 track where a stacked VIA12 and
+  VIA23 clear the existing wiring (trial 23: 43 gates within 2.6 um of
+  their anchors, flags 3.6 to 8.6 um).
 
 4. Result
 =========
 
-The trials that carry the figures are given in the following table
-(figures from the stage's log, timing with the flow's constraints on
-the session's extraction).
+The runs that carry the figures are given in the following table
+(figures from the stage's log, timing with the flow's constraints on the
+session's extraction).
 
-=============================  ===================  ====================
-Figure                         Flags by legalizer   Flags clear of M2
-                               (trial 14)           (trials 17 and 21)
-=============================  ===================  ====================
-Cells added                    49                   49 (47 and 2 hold
-                                                    buffers)
-Start cells moved              0                    0
-Nets routed again              93                   93
-Held nets                      26,719               26,718
-Detailed route                 0 violations after   1 (trial 17) and 2
-                               7 passes, 3.4 min    (trial 21) left from
-                                                    the 6th pass to the
-                                                    last
-Setup at SS, whole top         +10.1 ps before and  not reached
-                               after
-Hold at FF, whole top          +4.8 ps before and   not reached
-                               after
-Sign-off                       lvs: 5 shorts;       not run
-                               equiv: flags and
-                               response[1] (before
-                               the strobe fix)
-=============================  ===================  ====================
+=============================  ==================  ==================  ==================
+Figure                         Flags by the        Flags clear of M2   Every cell with a
+                               legalizer (14)      (17 and 21)         way up (23)
+=============================  ==================  ==================  ==================
+Cells added                    49                  49                  49 (47 and 2 hold
+                                                                       buffers)
+Start cells moved              0                   0                   0
+Nets routed again              93                  93                  95, on M1 to M7
+Held nets                      26,719              26,718              26,717, unchanged
+Detailed route                 0 after 7 passes    1 and 2 left        0 after 6 passes,
+                                                                       5.6 min
+Setup at SS, whole top         +10.1 ps after      not reached         +10.2 ps after
+                               (+10.1 before)                          (+10.1 before)
+Hold at FF, whole top          +4.8 ps after       not reached         +4.8 ps after
+Fillers                        63 removed, 79                          60 removed, 102
+                               put back                                put back
+Sign-off                       lvs 5 shorts,       not run             see the README
+                               equiv 5 registers
+=============================  ==================  ==================  ==================
 
-The violations that stay are M2 shorts between a new net and its
-neighbour at the pins of a new gate beside a flag, for example
-ovfl_flag_n_3 against ovfl_data_3 (trial 17) and ovfl_lose_1 against
-``_00993_`` (trial 21). With every other wire fixed, the router finds no
-access to those pins that clears them. Two ways round it failed: a site
-of padding on each side of the new gates (trial 21, two shorts), and
-leaving the 945 nets within 1 um of a new cell to the router with their
-own wires (trial 20), which read 228 violations in its first pass and
-55 after twenty.
+In trial 23 the least setup of a new endpoint at SS is +129.4 ps
+(response_data[3]) and the least hold at FF +26.7 ps (flag 3's scan
+input). The flags hang on four core_clk leaves (49, 36, 45 and 47), and
+each flag's arrival lies within or at the edge of its leaf's other sinks
+(for example flag 1 at 490.5 ps against 490.5 to 492.5 ps at SS). They
+are stitched after ``u_distributor.cfg_stage_address[2]``, the nearest
+core_clk scan flop, so top segment 5 grows from 504 to 508 flops and
+the others keep their lengths. The rerouted nets' routing statements
+are M1 394, M2 1,551, M3 1,162, M4 446, M5 143, M6 37 and M7 4.
 
 5. Not done
 ===========
 
-* No routed ECO database, so no sign-off of it, no own checks on it
-  (scan through chain 6, reset, latency, clock report, flat timing, IR
-  at peak, SLVT share) and no ``make handoff`` of it.
-* The next step is to give the gates beside the flags room in their
-  pins' M2 tracks: place each new gate, as the flags are placed, where
-  the M2 above its pins is free, or leave to the router only the held
-  nets whose M2 crosses a new gate's pins.
+* Trial 23 ran with the thread count of the stage given on make's
+  command line (three). The stage now pins three threads itself
+  (``OVFL_CORES``), but ``make top-ovfl`` at that setting was not run
+  again, so that its result equals trial 23 rests on the router
+  repeating itself at a fixed thread count.
+* The own checks on the ECO database (scan through chain 5, reset,
+  latency, clock report, flat timing, IR at peak, SLVT share) and
+  ``make handoff`` of it were not run.
+* ``make signoff`` does not build or sign off the ECO yet.

@@ -23,12 +23,13 @@ gds   = "$build/top_ovfl/results/6_final.gds"
 # The ECO adds cells and wires to the released top and moves no cell. The
 # four flags are new sinks of two core_clk leaves, which is the only change
 # to the clock tree, and the fillers under the new cells give way to
-# narrower ones. Only the changed nets are routed again, on M1 to M6 (run
-# R30), so the layers above them must be unchanged.
+# narrower ones. Only the changed nets are routed again, on the signal
+# layers M1 to M7 (run R30), so the supply layers above them must be
+# unchanged.
 [frozen]
 start  = "$build/top/eco/results/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 except = ["u_control.overflow_flags*"]
 reason = "the OVFL flags are new core_clk sinks on the nearest existing leaf buffers, with no new tree cell"
 

@@ -104,7 +104,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1928,3 +1948,188 @@
+@@ -1928,3 +1948,208 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
@@ -272,24 +272,44 @@
 +Total                                 47-61
 +====================================  =====  ================================
 +
-+The new cells are legalized alone, with every other instance locked, so
-+no cell of the start database moves. The fillers under them are removed
-+and the rest of their spans filled again with fillers of their flavour.
-+The four flags hang on the nearest leaf buffers of the core_clk tree
-+(no new tree cell) and are stitched after the nearest core_clk scan flop
-+of top segment 6, which grows from 504 to 508 flops, so the chain from
-+scan_in[6] to scan_out[6] is four flops longer than in section 8.2 and
-+the other chains keep their lengths. Only the nets whose connections
++Every new cell is placed by the script on the nearest free site (a site
++of a removed filler) where its own M1, M2 and V1 shapes keep their
++spacing from the existing wiring and each of its signal pins has a spot
++on an M2 track where a stacked VIA12 and VIA23 clear that wiring, and no
++cell of the start database moves. The scan flop carries M2 of its own,
++which a legalizer put under existing wires, and with the wiring held the
++router can reach a pin only where such a spot exists (record R30). The
++rest of the removed fillers' spans is filled again with fillers of their
++flavour. The four flags hang on the nearest leaf buffers of the core_clk
++tree (no new tree cell) and are stitched after the nearest core_clk scan
++flop, so one top segment grows from 504 to 508 flops and its chain is
++four flops longer than in section 8.2. Only the nets whose connections
 +changed are routed again. Every other net is handed to the detailed
-+router as fixed special wiring (``eco/hold_wires.tcl``) and written
-+back from its own routing afterwards, and the script fails if any such
-+net's routing differs from the start (``make top-ovfl-hold-bad`` shows
-+that check failing on a net written back short).
++router as fixed special wiring (``eco/hold_wires.tcl``) and written back
++from its own routing afterwards, and the script fails if any such net's
++routing differs from the start (``make top-ovfl-hold-bad`` shows that
++check failing on a net written back short).
 +
-+The flags are placed by the script itself, on the free site nearest
-+to their anchors where their own M2 and V1 shapes keep their spacing
-+from the existing wiring, since the legalizer put them under existing
-+M2 wires (record R30). The route of the change does not converge yet:
-+with the flags placed clear, one or two M2 shorts stay at the pins of a
-+new gate beside a flag, so the ECO has no routed database and no
-+figures of its own (record R30).
++The figures of the change on the top of release 1.2 (record R30, on a
++copy of run R27's top, equal to release 1.2's) are given in the
++following table.
++
++======================================  ===================================
++Figure                                  Run R30, trial 23
++======================================  ===================================
++Cells added                             49: 47 of the function, 2 hold
++                                        buffers
++Start cells moved or resized            0
++Fillers                                 60 removed, 102 narrower put back
++Nets routed again                       95, on M1 to M7
++Detailed route                          converged in 6 passes, 5.6 min on
++                                        three threads
++Setup at SS, whole top (flow's          +10.1 ps before, +10.2 ps after
++constraints)
++Hold at FF, whole top                   +4.8 ps before and after
++Least setup of a new endpoint at SS     +129.4 ps (response_data[3])
++Least hold of a new endpoint at FF      +26.7 ps (flag 3's scan input)
++Flags against their leaves' other       within or at the edge of each
++sinks                                   leaf's spread
++Top segment that takes the flags        5, from 504 to 508 flops
++======================================  ===================================
