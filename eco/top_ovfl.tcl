@@ -427,35 +427,6 @@ proc flag_shapes {master} {
   return $shapes
 }
 
-# flag_clear SHAPES X Y ORIENT HEIGHT: no shape of the flag at that place
-# comes within its layer's spacing of an existing one
-proc flag_clear {shapes x y orient height} {
-  global wiring bucket db
-  foreach shape $shapes {
-    lassign $shape layer a1 b1 a2 b2
-    if {$orient eq "MX"} {
-      lassign [list [expr {$height - $b2}] [expr {$height - $b1}]] b1 b2
-    }
-    set space [[[$db getTech] findLayer $layer] getSpacing]
-    set x1 [expr {$x + $a1 - $space}]
-    set y1 [expr {$y + $b1 - $space}]
-    set x2 [expr {$x + $a2 + $space}]
-    set y2 [expr {$y + $b2 + $space}]
-    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
-      for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
-        if {![dict exists $wiring $i,$j]} continue
-        foreach other [dict get $wiring $i,$j] {
-          lassign $other other_layer c1 d1 c2 d2
-          if {$other_layer eq $layer && $c1 < $x2 && $c2 > $x1 && $d1 < $y2 && $d2 > $y1} {
-            return 0
-          }
-        }
-      }
-    }
-  }
-  return 1
-}
-
 # Free spans of each row: the fillers' sites, merged
 set spans [dict create]
 foreach entry [lsort -integer -index 2 $fillers] {
@@ -523,6 +494,21 @@ proc shape_clear {layer x1 y1 x2 y2} {
           return 0
         }
       }
+    }
+  }
+  return 1
+}
+
+# flag_clear SHAPES X Y ORIENT HEIGHT: no shape of the cell at that place
+# comes within its layer's spacing of an existing one
+proc flag_clear {shapes x y orient height} {
+  foreach shape $shapes {
+    lassign $shape layer a1 b1 a2 b2
+    if {$orient eq "MX"} {
+      lassign [list [expr {$height - $b2}] [expr {$height - $b1}]] b1 b2
+    }
+    if {![shape_clear $layer [expr {$x + $a1}] [expr {$y + $b1}] [expr {$x + $a2}] [expr {$y + $b2}]]} {
+      return 0
     }
   }
   return 1

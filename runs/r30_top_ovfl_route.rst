@@ -118,9 +118,27 @@ Setup at SS, whole top         +10.1 ps after      not reached         +10.2 ps 
 Hold at FF, whole top          +4.8 ps after       not reached         +4.8 ps after
 Fillers                        63 removed, 79                          60 removed, 102
                                put back                                put back
-Sign-off                       lvs 5 shorts,       not run             see the README
-                               equiv 5 registers
+Sign-off                       lvs 5 shorts,       not run             routing 5 M2
+                               equiv 5 registers                       violations, rest
+                                                                       below
 =============================  ==================  ==================  ==================
+
+``signoff run signoff/swl_top_ovfl.toml`` on trial 23's database (four
+threads) passed placement, frozen (no start cell moved, the clock tree
+changed only by the four flags, M8, M9, V7 and V8 unchanged), equiv
+against the synthesis of the patched RTL, lvs, structure, crossings,
+slack, clocks, electrical, sdc, constrained, exceptions, power, ir, rtl,
+gatesim, bench and coverage. It failed routing with five M2 violations
+between flag 0's own M2 and existing wires:
+
+::
+
+    fail rules/Corner_Spacing/M2: 2 ... _05120_ and inst:u_control.overflow_flags[0]$_SDFF_PN0_ at 62.595 46.107 um
+    fail rules/Lef58EolKeepOut/M2: 3 ... _12007_ and inst:u_control.overflow_flags[0]$_SDFF_PN0_ at 62.425 46.044 um
+
+The placement search keeps only the layer's minimum spacing around the
+flop's own M2, which corner spacing and the end-of-line keep-out rule
+exceed. ECO_SIGNOFF_REST
 
 In trial 23 the least setup of a new endpoint at SS is +129.4 ps
 (response_data[3]) and the least hold at FF +26.7 ps (flag 3's scan
@@ -137,9 +155,12 @@ are M1 394, M2 1,551, M3 1,162, M4 446, M5 143, M6 37 and M7 4.
 
 * Trial 23 ran with the thread count of the stage given on make's
   command line (three). The stage now pins three threads itself
-  (``OVFL_CORES``), but ``make top-ovfl`` at that setting was not run
-  again, so that its result equals trial 23 rests on the router
-  repeating itself at a fixed thread count.
+  (``OVFL_CORES``), and ``flag_clear`` was then rewritten to use
+  ``shape_clear`` (the same test). ``make top-ovfl`` was not run again
+  after either change, so that its result equals trial 23 rests on the
+  router repeating itself at a fixed thread count and on that reading.
+* The fix of the routing failure: a clearance around the flop's own M2
+  that covers the corner-spacing and end-of-line rules.
 * The own checks on the ECO database (scan through chain 5, reset,
   latency, clock report, flat timing, IR at peak, SLVT share) and
   ``make handoff`` of it were not run.
