@@ -138,7 +138,8 @@ between flag 0's own M2 and existing wires:
 
 The placement search keeps only the layer's minimum spacing around the
 flop's own M2, which corner spacing and the end-of-line keep-out rule
-exceed. ECO_SIGNOFF_REST
+exceed. The drc, mutants, goals, levels, faults and record checks had not
+ended when this record was written, so their results are not given.
 
 In trial 23 the least setup of a new endpoint at SS is +129.4 ps
 (response_data[3]) and the least hold at FF +26.7 ps (flag 3's scan
