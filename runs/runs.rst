@@ -53,6 +53,9 @@ R27   swl_top     3       routed        -15.5  -0.353    +4.8       0         0 
 R27   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    129 swaps
 R28   swl_top     3       routed        -4.5   -0.011    -0.7       0         0    26,643 placed, views of R18
 R28   swl_top     3       routed, Vt    +10.4  0.0       +3.8       0         0    37 swaps, hold swaps
+R29   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    release 1.2, = R27
+R29   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    release 1.2, = R27
+R30   swl_top     3       ECO route     \-     \-        \-         \-        2    OVFL change on R27, open
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -62,6 +65,8 @@ Each run of the table has a record in this folder, named after its run
 number, with the tool's lines, the diagnosis and the fix that followed.
 The release run R21, a ``make signoff`` from a clean checkout, is
 recorded in release_1_0.rst, and the release run R23 of release 1.1 in
-release_1_1.rst. R26's sizing figure is the estimate before its route,
+release_1_1.rst, and the release run R29 of release 1.2 in
+release_1_2.rst. R26's sizing figure is the estimate before its route,
 and R25's and R26's DRC figures are the router's after its first pass,
-before each run was stopped.
+before each run was stopped. R30's DRC figure is the router's at the end
+of its last trial.

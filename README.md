@@ -11,91 +11,85 @@ distributor and merge, AXI4-Lite control at 500 MHz) around four
 instances of one hardened table partition (`swl_part`: three ways of two
 256x64 macros, eight hazard slots, walk, delete, age and clear engines).
 
-![Top floorplan](doc/pictures/layout.png)
+![Top floorplan](doc/pictures/layout_r27.png)
 
-The picture shows the routed top of run R22 (428.22 x 214.11 um) with the
-routed partition of run R18 placed at each of its four instances. The
-strip along the west edge holds the top's own logic and the two map
-macros. The request and result pins are on the west edge, and the AXI,
-scan, clock and reset pins on the south edge next to the strip. Cells
-are coloured by the unit of the registers that they connect to, so the
+The picture shows the routed top of run R27 (428.22 x 214.11 um) with
+the routed partition of the same run placed at each of its four
+instances; the release run R29 rebuilt both equal by checksum. The strip
+along the west edge holds the top's own logic and the two map macros.
+The request and result pins are on the west edge, and the AXI, scan,
+clock and reset pins on the south edge next to the strip. Cells are
+coloured by the unit of the registers that they connect to, so the
 distributor's repeaters show in the channels under each row of
 partitions. Inside each partition the six table macros stand at the west
 and east edges around the hazard slots.
 
 ## Status
 
-The released design is release 1.1 (commit ba6f072): the table partition
-`swl_part` of run R18 and the top `swl_top` of run R22 are signed off
-(SIGNOFF PASS at both levels), and every own check and every hand-off
-check passes on them. Release 1.1 rebuilds equal to its record only on
-the machine of its runs. A clean-checkout `make signoff` of release 1.1
-on another machine of the same kind (15 cores, AMD EPYC, eight threads
-for the partition) matched R18 through the clock tree, read +9.7 ps
-after the repair at global route against +10.0 ps, and stopped in the
-partition's repair on the routed database at -2.0 ps after 150 Vt swaps.
-A routed database can therefore differ from one machine to another, and
-R18 relied on that stage to win back 14.4 ps.
+The released design is release 1.2 (commit 01e710d): the table
+partition `swl_part` and the top `swl_top` of run R27, which the release
+run R29 rebuilt from a clean checkout with `make signoff` and no
+arguments, equal by checksum at both levels. In R29 `make signoff` gave
+SIGNOFF PASS on both levels and passed every own check and `make
+handoff`, and `signoff run --release` gave SIGNOFF PASS on both (28 and
+29 groups).
 
-The flow now keeps margin against that, and release 1.2 is being built
-on it (section below); it is not released yet. Each level pins its own
-thread count in its make file (eight for the partition, six for the
+Release 1.2 keeps margin against the routed result. Each level pins its
+own thread count in its make file (eight for the partition, six for the
 top), and the count is part of every layout stage's stamp. The
 partition's global-route estimate reads the signal layers' RC from a fit
 to its extraction (record R24), and its repair there keeps 15 ps of
-setup. The top's repair there keeps 11 ps. The repair on the routed
-database mends hold misses by slower Vt flavours too. On the partition
-rebuilt from a clean clone (R27) the routed database is 2.0 ps short of
-setup at SS before its repair stage, against 14.4 ps on R18, and on a
-trial top (R28, on R18's views) 4.5 ps short, against 16.8 ps on R22.
-The top of R27, on R27's own partition views, routed 15.5 ps short on
-the `core_rst_n` paths into the AXI registers, so the top does not yet
-meet the 5 ps aim on the build that release 1.2 takes. That build (R27,
-commit accdc6a) gives SIGNOFF PASS at both levels and passes every own
-check and `make handoff`, but `make signoff` has not run on it as one
-command.
+setup; the top's repair there keeps 11 ps. The repair on the routed
+database mends hold misses by slower Vt flavours too. The partition's
+routed database is 2.0 ps short of setup at SS before its repair stage
+(R27 and R29), against 14.4 ps on R18 and an aim of 5 ps. The top's is
+15.5 ps short on the `core_rst_n` paths into the AXI registers, which
+misses the aim (three tops have missed or met it in different ways,
+listed below). Release 1.1 rebuilt equal to its record only on the
+machine of its runs; release 1.2 was rebuilt on a machine of the same
+kind (AMD EPYC, 15 cores) four hours after R27 and matched it at every
+stage. A routed database can still differ between machines, which is
+what the margins are kept for.
+
+Revision 2 (the OVFL register and block identifier 0x53574C02) is being
+made as an ECO on the top of release 1.2 and is not released (record
+R30, section below).
 
 Every figure names its run, and the run records in `runs/` name the
-commits they used. The figures of the released design come from run R18
-(flow of commit bfe33cc, from R15's build of commit 4183690), whose
-database release run R21 rebuilt from a clean checkout, and from run
-R22 (flow of commit 6c16c41); their sign-offs, own checks and `make
-handoff` ran at commit 6c16c41. The release run R23 (commit ba6f072)
-rebuilt both databases equal by checksum and gave the same sign-off
-figures.
+commits they used. The figures below come from run R27 (repair stages
+and sign-off of commit accdc6a, own checks at accdc6a and 0304893) and
+from the release run R29 (commit 01e710d), whose databases are equal.
 
 The targets are compared with the measured figures in the following
 table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R18 with Vt repair, sign-off of 6c16c41 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R22 with Vt repair, sign-off of 6c16c41 |
-| Throughput | 1.0 request a cycle | 1.0000 | R22 sign-off bench (6c16c41) |
-| Latency, request pin to result pin | at most 16 cycles | 12 | R22 sign-off bench (6c16c41), `make latency-check` (6c16c41) |
-| Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R22 sign-off (6c16c41) |
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | +5.2 ps | R18 sign-off (6c16c41) |
-| Hold, partition | >= 0 | +5.3 ps at FF | R18 sign-off (6c16c41) |
-| Setup at SS, top | WNS >= 0 | +10.2 ps | R22 sign-off (6c16c41) |
-| Hold, top | >= 0 | +3.0 ps at FF | R22 sign-off (6c16c41) |
-| Routed setup before the repair stage, partition | within 5 ps at SS | -14.4 ps (R18); -2.0 ps (R27) | R18 flow report; R27, clean clone of 867cbf8 |
-| Routed setup before the repair stage, top | within 5 ps at SS | -16.8 ps (R22); -4.5 ps (R28, on R18's views); -15.5 ps (R27, on R27's views) | R22 flow report; R28, commit 034335c; R27, commit accdc6a |
-| Vt swaps of the repair stage | (figure) | partition 209 (R18), 49 (R27); top 30 (R22), 37 (R28), 129 (R27) | R18 (repair of fbbaad6), R22 (6c16c41), R27 (accdc6a), R28 (034335c with the repair stage of accdc6a) |
-| Sign-off, partition of release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 28 groups, setup +10.0 ps, hold +5.1 ps | R27, clean clone, sign-off of accdc6a |
-| Sign-off, top of release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 29 groups, setup +10.7 ps, hold +5.7 ps | R27, clean clone, sign-off of accdc6a |
-| Clock-pin slew at TT | at most 60 ps | 46.5 ps partition, 24.1 ps top | R18, R22 sign-off (6c16c41) |
-| Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R22 sign-off (6c16c41) |
-| Partitions against the strip's registers | within 30 ps | -14.6 to +3.1 ps at SS, -12.4 to +14.5 ps at FF (pass) | R22, `make clock-report` (6c16c41) |
-| Flat timing, both levels | >= 0 | setup +0.005 ns at SS, hold +0.003 ns at FF (pass) | R18 and R22, `make flat-timing` (6c16c41) |
-| Hand-off views against flat timing | within 2 ps | within 0.11 ps, both levels, SS, TT, FF (pass) | R18 and R22, `make handoff` (6c16c41) |
-| SLVT share | at most 28% | 13.4% partition, 8.5% top | R18, R22, `scripts/vt_share.py` (6c16c41) |
-| Static IR, partition share | 0.5% | 0.40% | R18 sign-off (6c16c41) |
-| Static IR, top share | 1.9% | 0.99% | R22 sign-off (6c16c41) |
-| IR at 1.25 times peak, per rail | 3% | VDD 1.534% (u_part3), VSS 1.738% (u_part1) | R18 and R22, `make ir-at-peak` (6c16c41) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R27 sign-off (accdc6a); R29 `signoff run --release` (01e710d) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R27 sign-off (accdc6a); R29 see Release 1.2 |
+| Throughput | 1.0 request a cycle | 1.0000 | R27 sign-off bench (accdc6a) |
+| Latency, request pin to result pin | at most 16 cycles | 12 | R27 sign-off bench, `make latency-check` (accdc6a) |
+| Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R27 sign-off (accdc6a) |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | +10.0 ps | R27 sign-off (accdc6a), R29 release sign-off (01e710d) |
+| Hold, partition | >= 0 | +5.1 ps at FF | R27 sign-off, R29 release sign-off |
+| Setup at SS, top | WNS >= 0 | +10.7 ps | R27 sign-off (accdc6a) |
+| Hold, top | >= 0 | +5.7 ps at FF | R27 sign-off (accdc6a) |
+| Routed setup before the repair stage, partition | within 5 ps at SS | -2.0 ps (R27, R29); -14.4 ps (R18) | flow reports of R27 (867cbf8) and R18 |
+| Routed setup before the repair stage, top | within 5 ps at SS | -15.5 ps (R27, R29, on their own views); -4.5 ps (R28, on R18's views); -16.8 ps (R22) | flow reports of R27 (accdc6a), R28 (034335c), R22 (6c16c41) |
+| Vt swaps of the repair stage | (figure) | partition 49 (R27, R29), 209 (R18); top 129 (R27, R29), 37 (R28), 30 (R22) | R27 and R29 (accdc6a and 01e710d), R28 (034335c), R18, R22 |
+| Clock-pin slew at TT | at most 60 ps | 46.6 ps partition, 22.3 ps top | R27 sign-off (accdc6a) |
+| Slew, top | library 320 ps, partition view 100 ps | no pin over its limit | R27 sign-off (accdc6a) |
+| Partitions against the strip's registers | within 30 ps | +3.0 to +11.2 ps at SS, +3.0 to +18.1 ps at FF (pass) | R27, `make clock-report` (accdc6a) |
+| Flat timing, both levels | >= 0 | setup +10 ps at SS, hold +5 ps at FF (pass) | R27, `make flat-timing` (accdc6a) |
+| Hand-off views against flat timing | within 2 ps | within 0.144 ps, both levels, SS, TT, FF (pass) | R27, `make handoff` in the R27 clone |
+| SLVT share | at most 28% | 14.9% partition, 9.0% top | R27, `scripts/vt_share.py` (accdc6a) |
+| Static IR, partition share | 0.5% | 0.40% | R27 sign-off (accdc6a) |
+| Static IR, top share | 1.9% | 0.99% | R27 sign-off (accdc6a) |
+| IR at 1.25 times peak, per rail | 3% | VDD 1.537% (u_part3), VSS 1.742% (u_part1) | R27, `make ir-at-peak` (accdc6a) |
 | Partition utilization at floorplan | 52 +- 2% | 52.0% | CI floorplan check of fbbaad6 |
-| Partition cells | about 26,000 planned | 30,882 synthesized, 40,578 placed | R18 (flow bfe33cc, repair fbbaad6) |
-| Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,610 placed | R22 (flow 6c16c41) |
-| Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R18 sign-off (6c16c41) |
+| Partition cells | about 26,000 planned | 30,882 synthesized, 40,711 placed | R27 sign-off (accdc6a) |
+| Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,713 placed | R27 sign-off (accdc6a) |
+| Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R27 sign-off (accdc6a) |
 
 ## RTL freeze
 
@@ -140,24 +134,25 @@ Closed:
   that distance from every capture edge (specification section 8.2).
   Sign-off's shift mode times the same paths at the shift period without
   an exception (shift setup passes, +4.42 ns at SS on R22).
-* The table partition is signed off (run R18 after its repair on the
-  routed database): SIGNOFF PASS with setup +5.2 ps at SS, hold +5.3 ps
-  at FF, clock-pin slew 46.5 ps at TT and IR 0.40%. Its SRAMs are
-  clocked by one buffer per way, taken from the level above the leaves
-  and standing on an M5 strap pair, the flow holds data transitions to
-  100 ps, and the last 14.4 ps of setup were closed by 209 Vt swaps on
-  the routed database, which route nothing again (`make part-eco`).
-* The top is signed off (run R22 after its repair on the routed
-  database): SIGNOFF PASS with setup +10.2 ps at SS, hold +3.0 ps at FF,
-  clock-pin slew 24.1 ps at TT, IR 0.99%, no drc violation, and lvs
-  passing as sign-off traces it (ASAP7 has no LVS deck). Its flow
-  fences its own cells in the strip, buffers the two-row nets at the
-  channel mouths, builds a clock trunk to the partition pins, balances
-  the partitions again on the global routes, repairs hold under every
-  mode with a delay chain where the resizer stops, and holds the
-  partition pins to 70 ps in its own copies of the views. Thirty Vt
-  swaps on the routed database closed the last 16.8 ps of setup (`make
-  top-eco`, which `make top` runs).
+* The table partition is signed off (run R27 after its repair on the
+  routed database, rebuilt equal by R29): SIGNOFF PASS with setup
+  +10.0 ps at SS, hold +5.1 ps at FF, clock-pin slew 46.6 ps at TT and
+  IR 0.40%. Its SRAMs are clocked by one buffer per way, taken from the
+  level above the leaves and standing on an M5 strap pair, the flow
+  holds data transitions to 100 ps, and 49 Vt swaps on the routed
+  database closed its last 2.0 ps of setup and its hold (`make
+  part-eco`, which `make part` runs).
+* The top is signed off (run R27 after its repair on the routed
+  database, rebuilt equal by R29): SIGNOFF PASS with setup +10.7 ps at
+  SS, hold +5.7 ps at FF, clock-pin slew 22.3 ps at TT, IR 0.99%, no drc
+  violation, and lvs passing as sign-off traces it (ASAP7 has no LVS
+  deck). Its flow fences its own cells in the strip, buffers the
+  two-row nets at the channel mouths, builds a clock trunk to the
+  partition pins, balances the partitions again on the global routes,
+  repairs hold under every mode with a delay chain where the resizer
+  stops, and holds the partition pins to 70 ps in its own copies of the
+  views. 129 Vt swaps on the routed database closed its last 15.5 ps of
+  setup (`make top-eco`, which `make top` runs).
 * Margin against the routed result. Record R24 measured the global-route
   estimate against the extracted routing over the worst 200 endpoints.
   The partition's estimate was 10.0 ps optimistic on the mean (12 ps on
@@ -185,28 +180,26 @@ Closed:
   times it lists the views among its stamp's inputs.
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
   16 cases, and the bad targets of the scan, latency, mutant and CI
-  checks), on R18 and R22: scan shift and capture simulation through
-  every chain, uncontended latency (12 cycles), SLVT share (13.4% and
-  8.5%), clock report (partitions -14.6 to +3.1 ps at SS and -12.4 to
-  +14.5 ps at FF from the strip's registers, against 30 ps), flat timing,
-  IR at 1.25 times the peak-window power (worst 1.738% on VSS at
-  u_part1, against 3%) and the four-state reset check. The scan
-  simulation with its capture phase ran on copies of R23's partition and
-  R22's top; the other checks ran at commit 6c16c41.
+  checks), pass on R27: scan shift and capture simulation through every
+  chain, uncontended latency (12 cycles), SLVT share (14.9% and 9.0%),
+  clock report (partitions +3.0 to +11.2 ps at SS and +3.0 to +18.1 ps
+  at FF from the strip's registers, against 30 ps), flat timing (+10 ps
+  setup, +5 ps hold), IR at 1.25 times the peak-window power (worst
+  1.742% on VSS at u_part1, against 3%) and the four-state reset check.
 * `make handoff` writes the GDS, LEF, Liberty and its early twin per
   corner, netlist, SPEF, mode SDCs and pin order of both levels into
   `build/handoff`, and passes every check on R18 and R22: the delivered
   files are those that sign-off judged, the LEF matches the layout, and
-  every view arc lies within 0.11 ps of flat timing of the delivered
-  netlist and SPEF (2 ps allowed).
+  every view arc lies within 0.144 ps of flat timing of the delivered
+  netlist and SPEF on R27 (2 ps allowed).
 * CI takes the partition only through global placement and scan stitch,
   and runs that lane beside the function checks.
 
 Open, each with its figures in the run records:
 
-* Release 1.2 is not made. No clean-checkout `make signoff` has run to
-  its end on the present flow; the state of the run that started it is
-  given in the release 1.2 section below.
+* Revision 2 (OVFL register, ID 0x53574C02): the ECO routes (record
+  R30), but its own checks, hand-off, its place in `make signoff` and
+  release 1.3 are open (section below).
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on the `core_rst_n` paths into the AXI registers, whose hold buffers
   the mode stage inserts after the setup repair at global route. Three
@@ -221,11 +214,12 @@ Open, each with its figures in the run records:
   change, because short M2 jogs between via pads are not read back from
   the database, and it then stops on pins without access points near
   the SRAMs after 37 minutes a round. The same start stopped R18's full
-  repair and the OVFL change on the top (R25).
-* The top's hold margin is +3.0 ps at FF (R22), against +7.1 ps on R20.
-  The top's sign-off reads the partition's late view at every corner,
-  so the hold of paths out of a partition is judged by flat timing of
-  both levels (+3 ps at FF), not by sign-off with the early twins.
+  repair and the OVFL change on the top (R25). The ECO script now avoids
+  it by holding every unchanged net as fixed wiring (R30); the sizing
+  session does not use that yet.
+* The top's sign-off reads the partition's late view at every corner, so
+  the hold of paths out of a partition is judged by flat timing of both
+  levels (+5 ps at FF on R27), not by sign-off with the early twins.
 * Partition mutants 22 and 24 survive. Each changes only the order of
   table work or the timing of gap bubbles, which the interface
   specification leaves free, and every rule of the interface holds on
@@ -242,53 +236,68 @@ Open, each with its figures in the run records:
 * The repair at global route on the corrected estimate took 58 minutes
   on R27 against 17 on R18, and stopped at +4.1 ps of its 15 ps margin.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is to be the design rebuilt from a clean checkout on the
-flow with pinned thread counts, the corrected estimate and the margins
-above, signed off by `make signoff` with no arguments. Its run R27 began
-in a clean clone of commit 867cbf8 on a machine of the project's kind
-(AMD EPYC, 15 cores, shared with other runs). The partition gave the
-same synthesis, placement and clock tree as R18, routed at -2.0 ps
-setup and -0.2 ps hold at FF, and its repair stage of that commit
-stopped on the hold miss. After a pull to commit accdc6a, whose repair
-stage also swaps Vt for hold, the stage gave setup +10.0 ps and hold
-+2.3 ps with 49 swaps, and the partition's sign-off gave SIGNOFF PASS
-(setup +10.0 ps at SS, hold +5.1 ps at FF, IR 0.40%). The top was then
-built on R27's views: routed at -15.5 ps, repaired to +10.1 ps with 129
-swaps, and its sign-off gave SIGNOFF PASS (setup +10.7 ps at SS, hold
-+5.7 ps at FF, IR 0.99%, clock-pin slew 22.3 ps). Every own check and
-`make handoff` then passed, run one by one in the clone on the same
-databases (flat timing +10 ps setup and +5 ps hold, IR at 1.25 times
-peak 1.742% on VSS, SLVT 14.9% and 9.0%, partitions within 18.1 ps of
-the strip's registers). `make signoff` as one command has
-not run on this build, no `--release` run was made, and the release
-record is not written. After a pull to commit 0304893, `make part top`
-in the clone rebuilt nothing, so its stage inputs equal accdc6a's. `make
-picture` in the clone drew R27's routed top in
-`doc/pictures/layout_r27.png`, and its IR report at 1.25 times peak is
-excerpted in `doc/pictures/ir_at_peak_r27.txt`; the pictures and excerpt
-without a run in their name are release 1.1's, which the integration
-notes show. The record of the run is
-`runs/r27_part_corrected_estimate.rst`.
+Release 1.2 is commit 01e710d: the flow with pinned thread counts, the
+corrected estimate and the margins above. The release run R29 cloned it
+empty, linked `build/` to an empty cache folder, and ran `make signoff`
+with no arguments on a machine of the project's kind (AMD EPYC, 15
+cores, shared with other runs). Both levels came out equal by checksum
+to run R27 (synthesized and final netlists, Vt swaps, partition views):
+the partition in about two hours, the top in about 90 minutes.
+`make signoff` gave SIGNOFF PASS on the partition (28 groups) and on
+the top (29 groups), and every own check passed: four-state reset, scan
+shift and capture (874 and 1996 shifts), latency (12 cycles), clock
+report, flat timing (+10 ps setup, +5 ps hold), IR at 1.25 times peak
+(1.742% worst), SLVT share (14.9% and 9.0%) and `make handoff`.
+`signoff run --release` ran beside it in the clone and gave SIGNOFF
+PASS on both levels; its lock check had nothing to compare there, and
+`runs/signoff.csv` still holds release 1.1's figures, against which the
+record check passed. The release record is `runs/release_1_2.rst`, and R27's
+record `runs/r27_part_corrected_estimate.rst` gives the stage figures.
+`make picture` drew R27's routed top in `doc/pictures/layout_r27.png`,
+and its IR report at 1.25 times peak is excerpted in
+`doc/pictures/ir_at_peak_r27.txt`; the drop maps without a run in their
+name are still release 1.1's.
 
 ## Revision 2 as an ECO (in progress)
 
 A register that shows, bit per partition, whether the partition has
 counted a table overflow since software last cleared it (OVFL at
 0x01C, set wins over a clear in the same cycle, core reset only) and a
-block identifier of 0x53574C02 are made as an ECO on the routed top.
-The frozen RTL, bench and documents stay as they are. The change is a
-set of patches in `eco/patches` that `make eco-source` applies to a
-copy, on which `make eco-bench` runs the whole bench (12 of 12 pass, the
-frozen RTL fails the new checks) and `make eco-synth` synthesizes the
-patched top with the frozen settings (four flops and 11 cells of their
-own in `u_control`). `eco/top_ovfl.tcl` (`make top-ovfl`) adds 47 cells
-to the routed top by query, places them without moving a cell, hangs
-the flags on the nearest core_clk leaves and stitches them into chain 6.
-Its incremental route does not converge yet (record R25), so the ECO has
-no routed database, and its sign-off configuration
-(`signoff/swl_top_ovfl.toml`) has not been run.
+block identifier of 0x53574C02 are being made as an ECO on the routed
+top of release 1.2. The frozen RTL, bench and documents stay as they
+are. The change is a set of patches in `eco/patches` that `make
+eco-source` applies to a copy (whose design.json it points at the copy,
+since sign-off reads those files from the project's root), on which
+`make eco-bench` runs the whole bench (12 of 12 pass, the frozen RTL
+fails the new checks) and `make eco-synth` synthesizes the patched top
+with the frozen settings. The specification patch gives the estimate of
+the hand change (47 cells of the function and up to 14 hold or delay
+cells), written after the first trial of the script, not before it.
+
+`eco/top_ovfl.tcl` (`make top-ovfl`, three threads) adds the cells to
+the routed top by query without moving a cell. It places every new cell
+on the nearest free site where its own shapes clear the existing wiring
+and each of its pins has a clear way up (the scan flops carry M2 of
+their own), hangs the flags on the nearest core_clk leaves and stitches
+them into the nearest top segment. The route holds every unchanged net
+as fixed wiring (`eco/hold_wires.tcl`), writes each one back from its
+own DEF routing and checks that none changed (bad case: `make
+top-ovfl-hold-bad`). Record R30 gives the 23 runs of the stage. On a
+copy of R27's top (equal to release 1.2's) the last one added 49 cells
+(2 of them hold buffers), rerouted 95 nets on M1 to M7 and converged in
+six passes, with setup +10.2 ps at SS and hold +4.8 ps at FF over the
+whole top (+10.1 and +4.8 before); top segment 5 grows from 504 to 508
+flops. Its sign-off (`signoff/swl_top_ovfl.toml`) on that database
+passes the frozen items and goals, equivalence with the patched RTL,
+lvs, timing, power and IR, but fails routing: five M2 corner-spacing and
+end-of-line keep-out violations between flag 0's own M2 and existing
+wires, which the placement's clearance (the layer's minimum spacing)
+does not cover. Its drc, mutants, goals, levels, faults and record
+checks had not ended when this README was written. The own checks on
+the ECO database, its
+hand-off, its place in `make signoff` and release 1.3 are open.
 
 ## Release 1.1
 
@@ -342,7 +351,8 @@ module. `make model` also needs Debian's `rumur`.
 | `make picture` | `doc/pictures`: the routed top, one partition and the drop maps of the last `make ir-at-peak` |
 | `signoff run signoff/swl_top.toml` | Sign-off of the top |
 | `make eco-source`, `make eco-bench`, `make eco-synth` | Revision 2: the patched copy of the sources, its bench and its synthesis |
-| `make top-ovfl` | Revision 2 as an ECO on the routed top, in `build/top_ovfl` |
+| `make top-ovfl` | Revision 2 as an ECO on the routed top, in `build/top_ovfl` (record R30) |
+| `make top-ovfl-hold-bad`, `make eco-design-json-bad` | Bad cases of the ECO's held-net check and of the copy's design.json |
 
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
