@@ -46,8 +46,8 @@ routed database is 2.0 ps short of setup at SS before its repair stage
 15.5 ps short on the `core_rst_n` paths into the AXI registers, which
 misses the aim (three tops have missed or met it in different ways,
 listed below). Release 1.1 rebuilt equal to its record only on the
-machine of its runs; release 1.2 was rebuilt on a machine of the same
-kind (AMD EPYC, 15 cores) four hours after R27 and matched it at every
+machine of its runs; release 1.2 was rebuilt later in a new clone on a
+machine of the same kind (AMD EPYC, 15 cores) and matched R27 at every
 stage. A routed database can still differ between machines, which is
 what the margins are kept for.
 
