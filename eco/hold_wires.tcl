@@ -192,12 +192,10 @@ proc hold_wires {nets def_file} {
   write_def $def_file
   set hold_routes [hold_read $def_file $wanted]
   set shapes 0
-  set held {}
   dict for {name net} $wanted {
     if {![dict exists $hold_routes $name]} {
       utl::error FLW 1048 "hold_wires: no routing of $name found in $def_file"
     }
-    lappend held $net
     set swire [odb::dbSWire_create $net ROUTED]
     foreach statement [dict get $hold_routes $name] {
       lassign $statement layer_name tokens
@@ -213,7 +211,7 @@ proc hold_wires {nets def_file} {
     $net clearGuides
     $net setSpecial
   }
-  utl::info FLW 1049 "hold_wires: [llength $held] nets held as special wiring, $shapes shapes"
+  utl::info FLW 1049 "hold_wires: [dict size $wanted] nets held as special wiring, $shapes shapes"
 }
 
 # wire_shapes DEF LAYERS: the shapes of every routed signal net on the

@@ -391,12 +391,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The scan flop has M2 and V1 shapes
-# of its own, and the existing M2 wiring crosses the free sites, so a flag
-# placed by the legalizer shorted the wires above it (sign-off's lvs found
-# it at all four flags). Each new cell is placed instead on the free site
-# nearest to its anchors where its M1, M2 and V1 shapes keep the layers'
-# spacing from every existing shape, and locked there.
+# The scan flop has M2 and V1 shapes of its own, and the existing M2
+# wiring crosses the free sites, so a flag placed by the legalizer shorted
+# the wires above it (sign-off's lvs found it at all four flags). Each new
+# cell is placed instead on the free site nearest to its anchors where its
+# M1, M2 and V1 shapes keep the layers' spacing from every existing shape,
+# and locked there.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bucket 2000
 set wiring [dict create]
@@ -409,8 +409,8 @@ foreach shape [wire_shapes $::env(REPORTS_DIR)/ovfl_wiring.def {M1 M2 V1 V2 M3}]
   }
 }
 
-# flag_shapes MASTER: its M1, M2 and V1 boxes, as {layer x1 y1 x2 y2}
-proc flag_shapes {master} {
+# cell_shapes MASTER: its M1, M2 and V1 boxes, as {layer x1 y1 x2 y2}
+proc cell_shapes {master} {
   set boxes [$master getObstructions]
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -499,9 +499,9 @@ proc shape_clear {layer x1 y1 x2 y2} {
   return 1
 }
 
-# flag_clear SHAPES X Y ORIENT HEIGHT: no shape of the cell at that place
+# cell_clear SHAPES X Y ORIENT HEIGHT: no shape of the cell at that place
 # comes within its layer's spacing of an existing one
-proc flag_clear {shapes x y orient height} {
+proc cell_clear {shapes x y orient height} {
   foreach shape $shapes {
     lassign $shape layer a1 b1 a2 b2
     if {$orient eq "MX"} {
@@ -563,7 +563,7 @@ set taken {}
 proc place_site {inst} {
   global spans taken row_orient site_width dbu
   set master [$inst getMaster]
-  set shapes [flag_shapes $master]
+  set shapes [cell_shapes $master]
   set pins [pin_boxes $master]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -590,7 +590,7 @@ proc place_site {inst} {
     }
     if {$overlap} continue
     set orient [dict get $row_orient $y]
-    if {![flag_clear $shapes $x $y $orient $height]} continue
+    if {![cell_clear $shapes $x $y $orient $height]} continue
     if {![pins_reachable $pins $x $y $orient $height]} continue
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -870,9 +870,6 @@ utl::info FLW 1035 "ovfl: [llength $local] nets without global-route guides give
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router can stop on a pin without an access point (DRT-1231), often
-# on a net that kept its wires. The nets it names lose their wires too and
-# the route starts again, for up to three rounds.
 # Each round stops after twenty passes (run R30 converged in seven or
 # stayed at one violation from the sixth to the 64th)
 set route_args [list -output_drc $::env(REPORTS_DIR)/ovfl_drc.rpt -verbose 1 -droute_end_iter 20]

@@ -156,10 +156,14 @@ are M1 394, M2 1,551, M3 1,162, M4 446, M5 143, M6 37 and M7 4.
 
 * Trial 23 ran with the thread count of the stage given on make's
   command line (three). The stage now pins three threads itself
-  (``OVFL_CORES``), and ``flag_clear`` was then rewritten to use
-  ``shape_clear`` (the same test). ``make top-ovfl`` was not run again
-  after either change, so that its result equals trial 23 rests on the
-  router repeating itself at a fixed thread count and on that reading.
+  (``OVFL_CORES``). After trial 23 the cell clearance test was rewritten
+  to use ``shape_clear`` (the same test), two procedures were renamed,
+  comments were mended and ``hold_wires`` lost a list that only counted
+  (its bad case still finds the one net, FLW-1053). ``make top-ovfl`` was
+  not run again after these changes, so that its result equals trial 23
+  rests on the router repeating itself at a fixed thread count and on
+  reading the changes as behaviour-neutral.
+* The two routing rules that fail stand in ``signoff/pending``.
 * The fix of the routing failure: a clearance around the flop's own M2
   that covers the corner-spacing and end-of-line rules.
 * The own checks on the ECO database (scan through chain 5, reset,

@@ -21,7 +21,7 @@ gds   = "$build/top_ovfl/results/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # The ECO adds cells and wires to the released top and moves no cell. The
-# four flags are new sinks of two core_clk leaves, which is the only change
+# four flags are new sinks of the nearest core_clk leaves, the only change
 # to the clock tree, and the fillers under the new cells give way to
 # narrower ones. Only the changed nets are routed again, on the signal
 # layers M1 to M7 (run R30), so the supply layers above them must be

@@ -294,7 +294,7 @@ passes the frozen items and goals, equivalence with the patched RTL,
 lvs, timing, power and IR, but fails routing: five M2 corner-spacing and
 end-of-line keep-out violations between flag 0's own M2 and existing
 wires, which the placement's clearance (the layer's minimum spacing)
-does not cover. Its drc, mutants, goals, levels, faults and record
+does not cover. Both rules stand in `signoff/pending` with that cause. Its drc, mutants, goals, levels, faults and record
 checks had not ended when this README was written. The own checks on
 the ECO database, its
 hand-off, its place in `make signoff` and release 1.3 are open.
