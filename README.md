@@ -357,10 +357,9 @@ module. `make model` also needs Debian's `rumur`.
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
 shift and partition views read, and runs that lane beside the function
-checks. `bash .ci/run` on a clean clone of commit be6417d, with HOME
-unset, passed all 16 steps in 18.3 minutes on eight threads, on a
-machine shared with the checks of run R27; the partition lane took 18.3
-minutes and the function lane 13.6.
+checks. `bash .ci/run` on a clean clone of commit 9978a7e, with HOME set
+to an empty folder, passed all 16 steps in 22.5 minutes on a machine
+with no other run; on commit be6417d it had taken 18.3 minutes.
 
 Each level's flow runs at its own pinned thread count (`PART_CORES` = 8,
 `TOP_CORES` = 6), whatever `NUM_CORES` says; `NUM_CORES` sets the
