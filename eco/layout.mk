@@ -41,13 +41,29 @@ $(TOP_STAMPS)/ovfl.stamp: FORCE $(TOP_OVFL_START)
 # Results of an earlier run are removed first, and the stage fails unless
 # it writes every final file. The reports time the flow's constraints on
 # the extracted parasitics of the final stage, and sign-off times the modes.
+#
+# Where the detailed route leaves a violation against a held net, the
+# script writes that net to $(TOP_OVFL_FREE) and stops (FLW-1064), and the
+# stage runs again from the start database with the net routed again as
+# well, up to three attempts in all. Each attempt's log is kept.
+TOP_OVFL_FREE     := $(TOP_OVFL_REPORTS)/ovfl_free.txt
+TOP_OVFL_ATTEMPTS := 1 2 3
+
 $(TOP_OVFL_RESULTS)/6_final.gds: $(TOP_STAMPS)/ovfl.stamp
 	@mkdir -p $(TOP_OVFL_RESULTS) $(TOP_OVFL_REPORTS)
-	@rm -f $(TOP_OVFL_RESULTS)/6_*
-	$(call top_ovfl_run,eco/top_ovfl.tcl,top_ovfl, \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SDC=$(TOP_ECO_RESULTS)/6_final.sdc \
-	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SYNTH=$(TOP_OVFL_SYNTH) ECO_HOLD_WIRES=eco/hold_wires.tcl \
-	  ECO_OUT=$(TOP_OVFL_RESULTS)/6_1_fill.odb)
+	@rm -f $(TOP_OVFL_RESULTS)/6_* $(TOP_OVFL_FREE) $(TOP_OVFL)/logs/top_ovfl_attempt*.log
+	@for attempt in $(TOP_OVFL_ATTEMPTS); do \
+	  echo "top-ovfl: attempt $$attempt"; \
+	  status=0; \
+	  $(call top_ovfl_run,eco/top_ovfl.tcl,top_ovfl, \
+	    ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SDC=$(TOP_ECO_RESULTS)/6_final.sdc \
+	    ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SYNTH=$(TOP_OVFL_SYNTH) ECO_HOLD_WIRES=eco/hold_wires.tcl \
+	    ECO_FREE=$(abspath $(TOP_OVFL_FREE)) ECO_OUT=$(TOP_OVFL_RESULTS)/6_1_fill.odb) || status=$$?; \
+	  cp $(TOP_OVFL)/logs/top_ovfl.log $(TOP_OVFL)/logs/top_ovfl_attempt$$attempt.log; \
+	  [ $$status -eq 0 ] && break; \
+	  grep -q "FLW-1064" $(TOP_OVFL)/logs/top_ovfl.log || exit $$status; \
+	  [ $$attempt != $(lastword $(TOP_OVFL_ATTEMPTS)) ] || { echo "top-ovfl: violations left after $$attempt attempts"; exit 1; }; \
+	done
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_OVFL_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_OVFL_RESULTS)/6_final.sdc
 	$(TOP_OVFL_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-6_report do-gds

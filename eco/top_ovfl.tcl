@@ -476,21 +476,57 @@ proc pin_boxes {master} {
   return $pins
 }
 
-# shape_clear LAYER X1 Y1 X2 Y2: no existing shape on the layer within its
-# spacing of the box
+# Clearance kept between a new shape and an existing one on M1 to M3, from
+# the technology LEF's rules: side by side, where the two overlap along the
+# layer's direction, the minimum spacing (18 nm); end to end, where they
+# overlap across it, the end-of-line keep-out's forward extension and the
+# end-to-end spacing (31 nm); corner to corner, where they overlap neither
+# way, 31 nm along the direction or the corner spacing across it (20 nm on
+# M2 and M3, 18 on M1). Vias keep their spacing (18 nm) every way. With
+# only the minimum spacing kept, flag 0's own M2 broke M2's corner spacing
+# and end-of-line keep-out against held wires (sign-off's routing check,
+# run R30, trial 23).
+set clearance [dict create]
+foreach {layer side end corner} {
+  M1 0.018 0.031 0.018
+  M2 0.018 0.031 0.020
+  M3 0.018 0.031 0.020
+  V1 0.018 0.018 0.018
+  V2 0.018 0.018 0.018
+} {
+  set horizontal [expr {[[[$db getTech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
+  dict set clearance $layer [list $horizontal \
+    [expr {round($side * $dbu)}] [expr {round($end * $dbu)}] [expr {round($corner * $dbu)}]]
+}
+
+# shape_clear LAYER X1 Y1 X2 Y2: no existing shape on the layer within the
+# layer's clearance of the box
 proc shape_clear {layer x1 y1 x2 y2} {
-  global wiring bucket db
-  set space [[[$db getTech] findLayer $layer] getSpacing]
-  set x1 [expr {$x1 - $space}]
-  set y1 [expr {$y1 - $space}]
-  set x2 [expr {$x2 + $space}]
-  set y2 [expr {$y2 + $space}]
-  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
-    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+  global wiring bucket clearance
+  lassign [dict get $clearance $layer] horizontal side end corner
+  set reach [expr {max($side, $end, $corner)}]
+  for {set i [expr {($x1 - $reach) / $bucket}]} {$i <= ($x2 + $reach) / $bucket} {incr i} {
+    for {set j [expr {($y1 - $reach) / $bucket}]} {$j <= ($y2 + $reach) / $bucket} {incr j} {
       if {![dict exists $wiring $i,$j]} continue
       foreach other [dict get $wiring $i,$j] {
         lassign $other other_layer c1 d1 c2 d2
-        if {$other_layer eq $layer && $c1 < $x2 && $c2 > $x1 && $d1 < $y2 && $d2 > $y1} {
+        if {$other_layer ne $layer} continue
+        # gaps between the boxes, negative where they overlap
+        set gap_x [expr {max($c1 - $x2, $x1 - $c2)}]
+        set gap_y [expr {max($d1 - $y2, $y1 - $d2)}]
+        if {$horizontal} {
+          lassign [list $gap_x $gap_y] along across
+        } else {
+          lassign [list $gap_y $gap_x] along across
+        }
+        if {$along < 0} {
+          set near [expr {$across < $side}]
+        } elseif {$across < 0} {
+          set near [expr {$along < $end}]
+        } else {
+          set near [expr {$along < $end && $across < $corner}]
+        }
+        if {$near} {
           return 0
         }
       }
@@ -500,7 +536,7 @@ proc shape_clear {layer x1 y1 x2 y2} {
 }
 
 # cell_clear SHAPES X Y ORIENT HEIGHT: no shape of the cell at that place
-# comes within its layer's spacing of an existing one
+# comes within its layer's clearance of an existing one
 proc cell_clear {shapes x y orient height} {
   foreach shape $shapes {
     lassign $shape layer a1 b1 a2 b2
@@ -840,6 +876,22 @@ foreach net [$block getNets] {
     dict set rerouted $name $net
   }
 }
+# Held nets that a violation named in an earlier attempt of the stage
+# (see the detailed route) are routed again too, with their own guides.
+if {[env_var_exists_and_non_empty ECO_FREE] && [file exists $::env(ECO_FREE)]} {
+  set handle [open $::env(ECO_FREE)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 1066 "ovfl: net $name of $::env(ECO_FREE) is not a signal net of the design"
+    }
+    if {![dict exists $rerouted $name]} {
+      utl::warn FLW 1067 "ovfl: unchanged net $name routed again, for a violation of an earlier attempt"
+      dict set rerouted $name $net
+    }
+  }
+  close $handle
+}
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -910,6 +962,59 @@ proc free_nets {nets} {
   return $freed
 }
 
+# drc_violations REPORT: each violation of the router's report as
+# {type layer nets}; a violation that names no net stops the stage
+proc drc_violations {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set violations {}
+  set types [regexp -all -inline {violation type: ([^\n]+)} $text]
+  foreach {match type sources layer} [regexp -all -inline \
+      {violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+    set nets [regexp -all -inline {net:\S+} $sources]
+    if {[llength $nets] == 0} {
+      utl::error FLW 1061 "ovfl: $type on $layer in $report names no net"
+    }
+    lappend violations [list $type $layer [lmap net $nets {string range $net 4 end}]]
+  }
+  if {[llength $violations] != [llength $types] / 2} {
+    utl::error FLW 1060 "ovfl: [expr {[llength $types] / 2}] violations in $report, [llength $violations] read"
+  }
+  return $violations
+}
+
+# With every unchanged net held, the router may find no clean way for a
+# new net past a held wire and leave a short against it: run R31 left the
+# same two shorts after twenty passes, and again with the new gates next
+# to them placed elsewhere. The held nets that the violations name are
+# then written to ECO_FREE and the stage stops; make runs it again from
+# the start database with those nets routed again as well (FLW-1067). A
+# held net cannot be given back to the router within one session: the
+# router kept its first reading of the design and found the freed net's
+# pins outside its guides (DRT-0215, DRT-0218).
+proc free_for_next_attempt {violations} {
+  global block
+  set names {}
+  foreach violation $violations {
+    lassign $violation type layer sources
+    foreach name $sources {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isSpecial] && $name ni $names} {
+        utl::warn FLW 1063 "ovfl: $type on $layer between [join $sources { and }]: held net $name to be routed again"
+        lappend names $name
+      }
+    }
+  }
+  if {[llength $names] == 0 || ![env_var_exists_and_non_empty ECO_FREE]} {
+    return 0
+  }
+  set handle [open $::env(ECO_FREE) a]
+  puts $handle [join $names "\n"]
+  close $handle
+  return [llength $names]
+}
+
 set routed 0
 for {set round 1} {$round <= 3} {incr round} {
   set round_start [clock seconds]
@@ -935,12 +1040,20 @@ for {set round 1} {$round <= 3} {incr round} {
   set left [detailed_route_num_drvs]
   utl::info FLW 1021 [format "ovfl: detailed route round %d ended in %.1f min with %d violations" \
     $round [expr {([clock seconds] - $round_start) / 60.0}] $left]
-  set routed [expr {$left == 0}]
+  if {$left == 0} {
+    set routed 1
+    break
+  }
+  set freed [free_for_next_attempt [drc_violations $::env(REPORTS_DIR)/ovfl_drc.rpt]]
+  if {$freed} {
+    utl::error FLW 1064 "ovfl: $freed held nets named by violations written to $::env(ECO_FREE): route again"
+  }
   break
 }
 if {!$routed} {
   utl::error FLW 1024 "ovfl: detailed route left [detailed_route_num_drvs] violations"
 }
+utl::info FLW 1065 "ovfl: [dict size $rerouted] nets routed again in all"
 
 release_wires $held
 set changed [check_held $held $::env(REPORTS_DIR)/ovfl_held.def]
