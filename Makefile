@@ -23,13 +23,15 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/source.mk
 include eco/layout.mk
+include eco/checks.mk
+include eco/mutants.mk
 
 .PHONY: all ci
 all: part top
 ci: ci-part-place
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels and the own checks
+# Sign-off of both levels, the OVFL register ECO and the own checks
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_STEPS := \
@@ -44,13 +46,39 @@ SIGNOFF_STEPS := \
   "$(PYTHON) scripts/vt_share.py $(BUILD)/part/eco/results/6_final.v $(BUILD)/top/eco/results/6_final.v" \
   "$(MAKE) --no-print-directory handoff"
 
+# The ECO on the released top (eco/), with its sign-off and own checks. It
+# runs beside the released levels' steps, on six sign-off threads, and its
+# log is printed once both are done.
+ECO_SIGNOFF_CORES := 6
+ECO_SIGNOFF_STEPS := \
+  "$(MAKE) --no-print-directory eco-source eco-synth top-ovfl" \
+  "$(MAKE) --no-print-directory eco-signoff NUM_CORES=$(ECO_SIGNOFF_CORES)" \
+  "$(MAKE) --no-print-directory eco-checks"
+
+# signoff_steps STEPS: each step in turn; a failed one is named in $failed
+signoff_steps = for step in $(1); do \
+                  echo "== $$step"; \
+                  bash -c "$$step" || failed="$$failed\n  $$step"; \
+                done
+
 .PHONY: signoff
 signoff: part top
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  bash -c "$$step" || failed="$$failed\n  $$step"; \
-	done; \
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/eco.log $(BUILD)/signoff/eco.failed
+	@( failed=""; \
+	  $(call signoff_steps,$(ECO_SIGNOFF_STEPS)); \
+	  echo -en "$$failed" > $(BUILD)/signoff/eco.failed ) > $(BUILD)/signoff/eco.log 2>&1 & \
+	eco=$$!; \
+	failed=""; \
+	$(call signoff_steps,$(SIGNOFF_STEPS)); \
+	wait $$eco || failed="$$failed\n  ECO steps (no result)"; \
+	echo "== ECO steps (log $(BUILD)/signoff/eco.log)"; \
+	cat $(BUILD)/signoff/eco.log; \
+	if [ ! -f $(BUILD)/signoff/eco.failed ]; then \
+	  failed="$$failed\n  ECO steps (no result)"; \
+	elif [ -s $(BUILD)/signoff/eco.failed ]; then \
+	  failed="$$failed$$(cat $(BUILD)/signoff/eco.failed)"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo -e "failed steps:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------

@@ -9,9 +9,13 @@ HANDOFF_STAMPS  := $(HANDOFF)/stamps
 HANDOFF_THREADS := 2
 
 # Routed database of each level after its repair on the routed database,
-# as sign-off judges it
+# as sign-off judges it, and the sign-off configuration that judges it
 HANDOFF_RESULTS_part ?= eco/results
 HANDOFF_RESULTS_top  ?= eco/results
+HANDOFF_CONFIG_part  ?= signoff/swl_part.toml
+HANDOFF_CONFIG_top   ?= signoff/swl_top.toml
+HANDOFF_VARS_part    ?=
+HANDOFF_VARS_top     ?=
 
 .PHONY: handoff handoff-views handoff-checks
 
@@ -163,7 +167,7 @@ ARC_DESIGN=swl_$(1) ARC_NETLIST=$(call handoff_dir,$(1))/swl_$(1).v \
 endef
 
 define HANDOFF_judged
-$(PYTHON) scripts/judged_files.py --config signoff/swl_$(1).toml \
+$(PYTHON) scripts/judged_files.py --config $(HANDOFF_CONFIG_$(1)) $(HANDOFF_VARS_$(1)) \
   --signoff $(SIGNOFF_DIR_$(1)) --odb $(call handoff_db,$(1))/6_final.odb \
   --views $(call handoff_dir,$(1)) --design swl_$(1) \
   $(if $(filter top,$(1)),--part-views $(call handoff_dir,part)) \

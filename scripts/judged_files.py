@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -43,6 +44,8 @@ def main():
     parser.add_argument("--views", required=True, help="hand-off folder of the level")
     parser.add_argument("--design", required=True)
     parser.add_argument("--part-views", help="hand-off folder of the partition, for the top")
+    parser.add_argument("--var", action="append", default=[], metavar="NAME=VALUE",
+                        help="an entry of the configuration's [vars], as given to signoff run -D")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -55,7 +58,18 @@ def main():
 
     try:
         config = tomllib.loads(Path(args.config).read_text())
-        files = config.get("files", {})
+        variables = dict(config.get("vars", {}))
+        for entry in args.var:
+            name, separator, value = entry.partition("=")
+            if not separator:
+                raise Unreadable(f"--var {entry} is not NAME=VALUE")
+            variables[name] = value
+
+        # Sign-off names its inputs with the [vars] entries put in
+        def expand(text):
+            return re.sub(r"\$(\w+)", lambda match: str(variables.get(match.group(1), match.group(0))), text)
+
+        files = {key: expand(value) for key, value in config.get("files", {}).items()}
         report_path = Path(args.signoff) / "report.json"
         if not report_path.is_file():
             raise Unreadable(f"no sign-off report {report_path}")
@@ -94,7 +108,7 @@ def main():
 
         # The top's run names the partition views that it was judged with
         if args.part_views:
-            part_dir = config.get("vars", {}).get("part_views")
+            part_dir = variables.get("part_views")
             judged = sorted(key for key in inputs if part_dir and key.startswith(part_dir + "/"))
             if not judged:
                 raise Unreadable(f"{report_path} names no partition view under {part_dir}")

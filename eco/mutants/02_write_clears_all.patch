@@ -1,0 +1,15 @@
+# ============================================================================
+# 02_write_clears_all.patch : any write to OVFL clears every flag
+# ============================================================================
+
+--- a/rtl/top/swl_top_control.sv
++++ b/rtl/top/swl_top_control.sv
+@@ -289,7 +289,7 @@
+     assign overflow_set[p] = count_overflow[p] != 4'd0;
+   end
+ 
+-  assign overflow_clear = (write_done & is_overflow) ? held_data[3:0] : 4'd0;
++  assign overflow_clear = (write_done & is_overflow) ? 4'hF : 4'd0;
+ 
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin

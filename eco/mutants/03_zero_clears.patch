@@ -1,0 +1,15 @@
+# ============================================================================
+# 03_zero_clears.patch : a write of 0 clears the flag, 1 keeps it
+# ============================================================================
+
+--- a/rtl/top/swl_top_control.sv
++++ b/rtl/top/swl_top_control.sv
+@@ -289,7 +289,7 @@
+     assign overflow_set[p] = count_overflow[p] != 4'd0;
+   end
+ 
+-  assign overflow_clear = (write_done & is_overflow) ? held_data[3:0] : 4'd0;
++  assign overflow_clear = (write_done & is_overflow) ? ~held_data[3:0] : 4'd0;
+ 
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
