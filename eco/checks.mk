@@ -32,7 +32,7 @@ ECO_CHECK_STEPS := \
   "$(PYTHON) scripts/vt_share.py $(BUILD)/part/eco/results/6_final.v $(TOP_OVFL_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)"
 
-.PHONY: eco-signoff eco-checks eco-reset-x eco-scan-shift eco-latency eco-check-tools
+.PHONY: eco-signoff eco-checks eco-reset-x eco-scan-shift eco-latency eco-check-tools eco-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO top
@@ -69,3 +69,15 @@ eco-latency: eco-check-tools
 eco-scan-shift:
 	$(SCAN_SHIFT) --level top --netlist $(TOP_OVFL_RESULTS)/6_final.v \
 	  --netlist $(BUILD)/part/views/swl_part.v --out $(SCAN_SHIFT_DIR)/top_ovfl
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The ECO's cells and new nets over the top's placement, for the records
+ECO_PICTURE ?= $(BUILD)/picture_ovfl/ovfl.png
+
+eco-picture:
+	@mkdir -p $(dir $(ECO_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_OVFL_RESULTS)/6_final.odb PICTURE_FILE=$(ECO_PICTURE) \
+	  $(OPENROAD) -no_splash -gui -exit eco/picture.tcl
+	test -s $(ECO_PICTURE)

@@ -66,6 +66,61 @@
  The minimum lengths are 16 core cycles for core_rst_n, which covers the
  core side's acknowledge bound of 8 cycles and the two reset register
  stages, and 8 AXI cycles for axi_rst_n. Both may be asserted together.
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -25,6 +25,9 @@
+ repair stages and sign-off), and the top is routed on the partition's
+ views of the same run. The release run R29 rebuilt them equal by
+ checksum. Sign-off passes both. Section 9 lists what is still open.
++Revision 2 of the block, with the OVFL register and the block
++identifier 0x53574C02, is an ECO on that top, and section 10 gives what
++it changes and its own figures.
+ 
+ .. figure:: pictures/layout_r27.png
+    :width: 100%
+@@ -445,3 +448,42 @@
+ Hold margin of the top       +5.7 ps at FF in sign-off, +5 ps in flat timing; the top's  R27
+                              sign-off reads the partition's late view at every corner
+ ===========================  ==========================================================  =========
++
++
++10. Revision 2
++==============
++
++Revision 2 adds the OVFL register at 0x01C and reads 0x53574C02 from ID
++(Ishim-SWL interface specification, register map). Bit p of OVFL is set
++in every cycle in which partition p counts an overflow event and is
++cleared by a write with a 1 in that bit. A set wins over a clear in the
++same cycle, and the core reset clears the register, while an AXI reset
++or the CLEAR command leaves it. Software can therefore see in one read
++which partitions have overflowed since it last cleared them.
++
++The change is an ECO on the routed top of release 1.2 (``make
++top-ovfl``). It adds 49 cells in free sites of the strip and moves no
++cell, so the outline, pins, pin order, floorplan, supply grid, budgets
++and partitions of sections 1 to 8 are those of release 1.2. The four
++flags hang on existing core_clk leaves, and the new nets are routed on
++M1 to M7. The figures of the ECO top are given in the
++following table, from run R31.
++
++=============================  ==============================================
++Figure                         ECO top, run R31
++=============================  ==============================================
++Setup at SS, sign-off          +7.6 ps (the port budgets count from another
++                               reference register, section 2.2)
++Hold at FF, sign-off           +5.6 ps
++Insertion delay, core_clk      497.4 ps at SS, 308.3 ps at FF, as in
++                               section 2.2
++Flat timing, both levels       setup +8 ps at SS, hold +5 ps at FF
++IR at 1.25 times peak          VDD 1.537% (u_part3), VSS 1.742% (u_part1)
++Static IR, worst rail          0.99% (VSS)
++Power in the peak window       151.6 mW at TT
++Scan chains                    1,325 to 1,744 flops; chain 6 holds the
++                               four flags (1,740 flops in release 1.2)
++Views                          ``make eco-checks`` writes them into
++                               ``build/handoff_ovfl``; every arc lies within
++                               0.144 ps of flat timing
++=============================  ==============================================
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -120,6 +120,25 @@
@@ -104,7 +159,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1928,3 +1948,208 @@
+@@ -1928,3 +1948,220 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
@@ -274,42 +329,54 @@
 +
 +Every new cell is placed by the script on the nearest free site (a site
 +of a removed filler) where its own M1, M2 and V1 shapes keep their
-+spacing from the existing wiring and each of its signal pins has a spot
-+on an M2 track where a stacked VIA12 and VIA23 clear that wiring, and no
-+cell of the start database moves. The scan flop carries M2 of its own,
-+which a legalizer put under existing wires, and with the wiring held the
-+router can reach a pin only where such a spot exists (record R30). The
-+rest of the removed fillers' spans is filled again with fillers of their
++clearance from the existing wiring and each of its signal pins has a
++spot on an M2 track where a stacked VIA12 and VIA23 clear that wiring,
++and no cell of the start database moves. The clearance is the minimum
++spacing where two shapes run side by side, the end-of-line keep-out of
++31 nm where they meet end to end, and the corner spacing where they meet
++corner to corner. The scan flop carries M2 of its own, which a legalizer
++put under existing wires, and with the wiring held the router can reach
++a pin only where such a spot exists (records R30 and R31). The rest of
++the removed fillers' spans is filled again with fillers of their
 +flavour. The four flags hang on the nearest leaf buffers of the core_clk
 +tree (no new tree cell) and are stitched after the nearest core_clk scan
-+flop, so one top segment grows from 504 to 508 flops and its chain is
-+four flops longer than in section 8.2. Only the nets whose connections
-+changed are routed again. Every other net is handed to the detailed
-+router as fixed special wiring (``eco/hold_wires.tcl``) and written back
-+from its own routing afterwards, and the script fails if any such net's
-+routing differs from the start (``make top-ovfl-hold-bad`` shows that
-+check failing on a net written back short).
++flop. In record R31 that flop is on chain 6, whose top segment grows
++from 504 to 508 flops and whose length at the pins grows from 1,740 to
++1,744 flops (the chains' make-up is given in section 8.2). Only the nets
++whose connections changed are routed again. Every other net is handed to
++the detailed router as fixed special wiring (``eco/hold_wires.tcl``) and
++written back from its own routing afterwards, and the script fails if
++any such net's routing differs from the start (``make
++top-ovfl-hold-bad`` shows that check failing on a net written back
++short). Where the router leaves a violation between a new net and a held
++one, the script names the held net and stops, and ``make top-ovfl`` runs
++it again from the start database with that net routed again as well, up
++to three attempts in all. Such a net is the one exception to routing
++only the changed nets; the record of the run names each one.
 +
-+The figures of the change on the top of release 1.2 (record R30, on a
++The figures of the change on the top of release 1.2 (record R31, on a
 +copy of run R27's top, equal to release 1.2's) are given in the
 +following table.
 +
 +======================================  ===================================
-+Figure                                  Run R30, trial 23
++Figure                                  Run R31, trial 29
 +======================================  ===================================
 +Cells added                             49: 47 of the function, 2 hold
 +                                        buffers
 +Start cells moved or resized            0
-+Fillers                                 60 removed, 102 narrower put back
-+Nets routed again                       95, on M1 to M7
-+Detailed route                          converged in 6 passes, 5.6 min on
-+                                        three threads
-+Setup at SS, whole top (flow's          +10.1 ps before, +10.2 ps after
++Fillers                                 60 removed, 131 narrower put back
++Nets routed again                       96, on M1 to M7: 94 whose
++                                        connections changed and 2 held
++                                        nets named by a short in the
++                                        first attempt
++Detailed route                          second attempt converged in 4
++                                        passes, 4.8 min on three threads
++Setup at SS, whole top (flow's          +10.1 ps before and after
 +constraints)
 +Hold at FF, whole top                   +4.8 ps before and after
-+Least setup of a new endpoint at SS     +129.4 ps (response_data[3])
-+Least hold of a new endpoint at FF      +26.7 ps (flag 3's scan input)
-+Flags against their leaves' other       within or at the edge of each
-+sinks                                   leaf's spread
-+Top segment that takes the flags        5, from 504 to 508 flops
++Least setup of a new endpoint at SS     +130.2 ps (response_data[3])
++Least hold of a new endpoint at FF      +33.6 ps (flag 1's scan input)
++Flags against their leaves' other       within each leaf's spread, or
++sinks                                   0.1 ps past it (flag 3)
++Top segment that takes the flags        chain 6's, from 504 to 508 flops
 +======================================  ===================================

@@ -51,9 +51,10 @@ machine of the same kind (AMD EPYC, 15 cores) and matched R27 at every
 stage. A routed database can still differ between machines, which is
 what the margins are kept for.
 
-Revision 2 (the OVFL register and block identifier 0x53574C02) is being
-made as an ECO on the top of release 1.2 and is not released (record
-R30, section below).
+Revision 2 (the OVFL register and block identifier 0x53574C02) is made
+as an ECO on the top of release 1.2. Its sign-off gave SIGNOFF PASS with
+`--record` on a copy of R27's top (record R31), and its own checks and
+hand-off pass there. It is not released yet (section below).
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures below come from run R27 (repair stages
@@ -194,12 +195,18 @@ Closed:
   netlist and SPEF on R27 (2 ps allowed).
 * CI takes the partition only through global placement and scan stitch,
   and runs that lane beside the function checks.
+* Revision 2 as an ECO on the top of release 1.2 (records R30 and R31):
+  patches, patched bench and synthesis, the ECO script with every
+  unchanged net held, its sign-off with SIGNOFF PASS and its own checks
+  (section below).
 
 Open, each with its figures in the run records:
 
-* Revision 2 (OVFL register, ID 0x53574C02): the ECO routes (record
-  R30), but its own checks, hand-off, its place in `make signoff` and
-  release 1.3 are open (section below).
+* Release 1.3 (revision 2, OVFL register and ID 0x53574C02): the ECO is
+  signed off and its own checks pass on a copy of R27's top (R31), and
+  `make signoff` now builds and judges it, but the clean-checkout `make
+  signoff` of a release commit and `signoff run --release` on the ECO
+  and both levels have not been run (section below).
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on the `core_rst_n` paths into the AXI registers, whose hold buffers
   the mode stage inserts after the setup repair at global route. Three
@@ -260,44 +267,76 @@ and its IR report at 1.25 times peak is excerpted in
 `doc/pictures/ir_at_peak_r27.txt`; the drop maps without a run in their
 name are still release 1.1's.
 
-## Revision 2 as an ECO (in progress)
+## Revision 2 as an ECO (signed off, not released)
 
 A register that shows, bit per partition, whether the partition has
 counted a table overflow since software last cleared it (OVFL at
 0x01C, set wins over a clear in the same cycle, core reset only) and a
-block identifier of 0x53574C02 are being made as an ECO on the routed
-top of release 1.2. The frozen RTL, bench and documents stay as they
-are. The change is a set of patches in `eco/patches` that `make
-eco-source` applies to a copy (whose design.json it points at the copy,
-since sign-off reads those files from the project's root), on which
-`make eco-bench` runs the whole bench (12 of 12 pass, the frozen RTL
-fails the new checks) and `make eco-synth` synthesizes the patched top
-with the frozen settings. The specification patch gives the estimate of
-the hand change (47 cells of the function and up to 14 hold or delay
-cells), written after the first trial of the script, not before it.
+block identifier of 0x53574C02 are made as an ECO on the routed top of
+release 1.2. The frozen RTL, bench and documents stay as they are, so
+`make` still rebuilds release 1.2 unchanged. The change is a set of
+patches in `eco/patches` that `make eco-source` applies to a copy
+(whose design.json it points at the copy, since sign-off reads those
+files from the project's root), on which `make eco-bench` runs the
+whole bench (12 of 12 pass, the frozen RTL fails the new checks) and
+`make eco-synth` synthesizes the patched top with the frozen settings.
+The specification patch gives the estimate of the hand change (47 cells
+of the function and up to 14 hold or delay cells), written after the
+first trial of the script, not before it.
 
 `eco/top_ovfl.tcl` (`make top-ovfl`, three threads) adds the cells to
 the routed top by query without moving a cell. It places every new cell
-on the nearest free site where its own shapes clear the existing wiring
-and each of its pins has a clear way up (the scan flops carry M2 of
-their own), hangs the flags on the nearest core_clk leaves and stitches
-them into the nearest top segment. The route holds every unchanged net
-as fixed wiring (`eco/hold_wires.tcl`), writes each one back from its
-own DEF routing and checks that none changed (bad case: `make
-top-ovfl-hold-bad`). Record R30 gives the 23 runs of the stage. On a
-copy of R27's top (equal to release 1.2's) the last one added 49 cells
-(2 of them hold buffers), rerouted 95 nets on M1 to M7 and converged in
-six passes, with setup +10.2 ps at SS and hold +4.8 ps at FF over the
-whole top (+10.1 and +4.8 before); top segment 5 grows from 504 to 508
-flops. Its sign-off (`signoff/swl_top_ovfl.toml`) on that database
-passes the frozen items and goals, equivalence with the patched RTL,
-lvs, timing, power and IR, but fails routing: five M2 corner-spacing and
-end-of-line keep-out violations between flag 0's own M2 and existing
-wires, which the placement's clearance (the layer's minimum spacing)
-does not cover. Both rules stand in `signoff/pending` with that cause. Its drc, mutants, goals, levels, faults and record
-checks had not ended when this README was written. The own checks on
-the ECO database, its
-hand-off, its place in `make signoff` and release 1.3 are open.
+on the nearest free site where its own shapes keep the layers'
+clearance from the existing wiring (minimum spacing side by side,
+end-of-line keep-out end to end, corner spacing corner to corner) and
+each of its pins has a clear way up, hangs the flags on the nearest
+core_clk leaves and stitches them into the nearest top segment. The
+route holds every unchanged net as fixed wiring (`eco/hold_wires.tcl`),
+writes each one back from its own DEF routing and checks that none
+changed (bad case: `make top-ovfl-hold-bad`). Where the route leaves a
+short between a new net and a held one, the script names the held net
+and stops, and make runs the stage again from the start database with
+that net routed again too (up to three attempts).
+
+Record R31 gives the last six runs of the stage (R30 the first 23). On a
+copy of R27's top (equal to release 1.2's) the last one took about 30
+minutes on three threads: the first attempt left two M2 shorts against
+the held nets `_12664_` and `_08900_`, and the second, with those two
+routed again, converged in four passes. It added 49 cells (2 of them
+hold buffers), moved none, routed 96 nets again on M1 to M7 (94 whose
+connections changed and those two), and kept setup +10.1 ps at SS and
+hold +4.8 ps at FF over the whole top in the flow's reports. The top
+segment of chain 6 grows from 504 to 508 flops. `runs/r31_ovfl.png`
+shows the new cells and nets in the strip (`make eco-picture`).
+
+Sign-off of the ECO (`signoff/swl_top_ovfl.toml`, the locked top limits
+with its own [frozen] table and goals) gave SIGNOFF PASS with `--record`
+on that database (R31, stage of commit 0d76ed3): 30 groups, the frozen
+items unchanged (the clock tree but for the four flags, M8, M9, V7 and
+V8), no start cell moved, 49 cells added against the estimate of 47 to
+61, setup +7.6 ps at SS, hold +5.6 ps at FF, IR 0.99%, no router or
+deck violation. Setup is 3.1 ps below the released top's on an input
+path that the ECO does not touch: the four flags moved the mean clock
+arrival from which sign-off counts the port budgets onto another
+reference register. No mutant of sign-off's draw fell in the new logic,
+so `make eco-mutants` keeps ten targeted mutants of it, and the patched
+bench catches all ten.
+
+`make eco-checks` on the same database passed the four-state reset
+check, scan shift through every chain (chain 6 with 1,744 flops), latency
+(12 cycles), the clock report, flat timing (+8 ps setup, +5 ps hold), IR
+at 1.25 times peak (1.742% worst) and the SLVT share (9.0%), and `make
+handoff` of the ECO top built its views with every arc within 0.144 ps
+of flat timing. Its judged-files check of the ECO top failed in that run
+because the copy's build folder lay outside the project's root, where
+sign-off names no inputs; the check now reads the configuration's
+[vars], and its run on a recorded sign-off is open (record R31).
+
+`make signoff` now runs the ECO beside the released levels' steps:
+`make eco-source eco-synth top-ovfl`, `make eco-signoff` and `make
+eco-checks`, whose log it prints at the end. Release 1.3, its
+clean-checkout `make signoff` and `signoff run --release` on the ECO are
+open.
 
 ## Release 1.1
 
@@ -337,7 +376,7 @@ module. `make model` also needs Debian's `rumur`.
 |---|---|
 | `bash .ci/run` | The landing checks (the test command), with the partition through global placement |
 | `make part`, `make top` | Each level to routed GDS in `build/`, the partition with its views for the top |
-| `make signoff` | Both levels, then `signoff` on each and every own check; fails if any step fails |
+| `make signoff` | Both levels, then `signoff` on each and every own check, and beside them the ECO with its sign-off and own checks; fails if any step fails |
 | `make part-place`, `make top-place` | A level through placement |
 | `make part-eco`, `make top-eco` | Repair on the routed database by Vt swaps for setup and hold, then sizing where the swaps run out (run by `make part` and `make top`) |
 | `make handoff` | Hand-off views of both levels and their checks in `build/handoff` |
@@ -351,7 +390,9 @@ module. `make model` also needs Debian's `rumur`.
 | `make picture` | `doc/pictures`: the routed top, one partition and the drop maps of the last `make ir-at-peak` |
 | `signoff run signoff/swl_top.toml` | Sign-off of the top |
 | `make eco-source`, `make eco-bench`, `make eco-synth` | Revision 2: the patched copy of the sources, its bench and its synthesis |
-| `make top-ovfl` | Revision 2 as an ECO on the routed top, in `build/top_ovfl` (record R30) |
+| `make top-ovfl` | Revision 2 as an ECO on the routed top, in `build/top_ovfl` (records R30, R31) |
+| `make eco-signoff`, `make eco-checks` | Sign-off of the ECO top in `build/signoff/swl_top_ovfl`, and every own check and the hand-off on it (`build/checks_ovfl`, `build/handoff_ovfl`) |
+| `make eco-mutants`, `make eco-mutants-bad`, `make eco-picture` | Targeted mutants of the OVFL logic on the patched bench, their bad case, and the picture of the ECO's cells |
 | `make top-ovfl-hold-bad`, `make eco-design-json-bad` | Bad cases of the ECO's held-net check and of the copy's design.json |
 
 CI takes the partition through global placement and scan stitch
