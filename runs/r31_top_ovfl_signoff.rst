@@ -210,7 +210,8 @@ SLVT share                     14.9% partition, 9.0% ECO top (limit 28%)
 Hand-off views                 abstracts of both levels pass, and all six
                                view-arc checks lie within 0.144 ps of flat
                                timing; judged files of the partition pass
-Judged files of the ECO top    FAIL in this run, see below
+Judged files of the ECO top    FAIL in this run, PASS on a second
+                               sign-off run (below)
 =============================  ==============================================
 
 The judged-files check of the ECO top failed because the copy's build
@@ -218,10 +219,22 @@ folder lay outside the project's root: sign-off names only inputs under
 the root in its report, so the run had no entry for the ECO's database.
 ``scripts/judged_files.py`` also read ``$build`` literally from the
 configuration; it now puts in the [vars] entries that the run was given
-(``--var``, which the ECO's hand-off passes). With the routed database
-and GDS of the run found by that name, the twelve files of the ECO top's
-hand-off compared equal in a trial on a partial sign-off run through a
-link inside the root. The whole check on a recorded run is open.
+(``--var``, which the ECO's hand-off passes), and on R29's clone it still
+passes the released top with the same 14 files.
+
+The ECO was then signed off once more through a link to the copy inside
+the root (``make eco-signoff BUILD=<link>``, six threads, beside a CI
+run): SIGNOFF PASS with 31 groups, the record check among them (19
+items within 2% of the rows that the recorded run wrote). ``make
+handoff`` with the ECO's variables on that run built the views again and
+passed every check, the judged files of the ECO top included:
+
+::
+
+    judged_files: PASS: swl_part, 9 files compared, 0 differ from the sign-off run in .../signoff/swl_part (PASS)
+    judged_files: PASS: swl_top, 14 files compared, 0 differ from the sign-off run in .../signoff/swl_top_ovfl (PASS)
+    abstract_check: PASS: swl_top, 0 findings
+    view_arcs: PASS: .../handoff_ovfl/swl_top/swl_top_slow.lib, 0 arcs off by more than 2.0 ps or unmatched
 
 6. Targeted mutants
 ===================
@@ -252,8 +265,9 @@ because ``swl_top_control`` has no AXI reset input.
   released levels' steps, was tried only with stand-in steps (a passing
   set, a failing ECO step and a failing released step, each with the
   expected verdict).
-* The judged-files check of the ECO top on a recorded sign-off run
-  (section 5).
+* The second sign-off run and the hand-off that passed the judged files
+  ran at commit d5270cc; ``make eco-checks`` as a whole was not run
+  again after the judged-files change.
 * ``make eco-mutants`` ran in a build folder of its own on a fresh
   patched copy of the same patches, not within the ``make eco-checks``
   run above, which had not yet listed it.

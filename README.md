@@ -329,8 +329,11 @@ at 1.25 times peak (1.742% worst) and the SLVT share (9.0%), and `make
 handoff` of the ECO top built its views with every arc within 0.144 ps
 of flat timing. Its judged-files check of the ECO top failed in that run
 because the copy's build folder lay outside the project's root, where
-sign-off names no inputs; the check now reads the configuration's
-[vars], and its run on a recorded sign-off is open (record R31).
+sign-off names no inputs. The check now reads the configuration's
+[vars]. A second sign-off through a link inside the root (`make
+eco-signoff`) passed 31 groups, the record check among them, and the
+hand-off on it passed every check, the judged files of the ECO top
+included (record R31).
 
 `make signoff` now runs the ECO beside the released levels' steps:
 `make eco-source eco-synth top-ovfl`, `make eco-signoff` and `make
@@ -398,9 +401,10 @@ module. `make model` also needs Debian's `rumur`.
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
 shift and partition views read, and runs that lane beside the function
-checks. `bash .ci/run` on a clean clone of commit 9978a7e, with HOME set
-to an empty folder, passed all 16 steps in 22.5 minutes on a machine
-with no other run; on commit be6417d it had taken 18.3 minutes.
+checks. `bash .ci/run` on a clean clone of commit 570bd2a, with HOME set
+to an empty folder, passed all 16 steps in 27.2 minutes beside a
+sign-off run; on commit 9978a7e it had taken 22.5 minutes with no other
+run.
 
 Each level's flow runs at its own pinned thread count (`PART_CORES` = 8,
 `TOP_CORES` = 6), whatever `NUM_CORES` says; `NUM_CORES` sets the
