@@ -236,6 +236,13 @@ passed every check, the judged files of the ECO top included:
     abstract_check: PASS: swl_top, 0 findings
     view_arcs: PASS: .../handoff_ovfl/swl_top/swl_top_slow.lib, 0 arcs off by more than 2.0 ps or unmatched
 
+``make eco-checks`` as a whole then ran once more at commit fc2ea18 on
+the second sign-off run, through the same link (eight threads, 37
+minutes), and exited 0: reset, scan shift, latency, the ten targeted
+mutants, clock report, flat timing (+8 ps setup at SS, +5 ps hold at FF),
+IR at peak, SLVT share and every hand-off check, the judged files of the
+ECO top included.
+
 6. Targeted mutants
 ===================
 
@@ -265,11 +272,6 @@ because ``swl_top_control`` has no AXI reset input.
   released levels' steps, was tried only with stand-in steps (a passing
   set, a failing ECO step and a failing released step, each with the
   expected verdict).
-* The second sign-off run and the hand-off that passed the judged files
-  ran at commit d5270cc; ``make eco-checks`` as a whole was not run
-  again after the judged-files change.
-* ``make eco-mutants`` ran in a build folder of its own on a fresh
-  patched copy of the same patches, not within the ``make eco-checks``
-  run above, which had not yet listed it.
-* The ECO's own checks ran at commit 0d76ed3 with ``eco/checks.mk`` as
-  later committed in 570bd2a.
+* The first ``make eco-checks`` run ran at commit 0d76ed3 with
+  ``eco/checks.mk`` as later committed in 570bd2a, before it listed
+  ``eco-mutants``.

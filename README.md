@@ -333,7 +333,8 @@ sign-off names no inputs. The check now reads the configuration's
 [vars]. A second sign-off through a link inside the root (`make
 eco-signoff`) passed 31 groups, the record check among them, and the
 hand-off on it passed every check, the judged files of the ECO top
-included (record R31).
+included. `make eco-checks` as a whole then passed on that run at
+commit fc2ea18, the targeted mutants among its steps (record R31).
 
 `make signoff` now runs the ECO beside the released levels' steps:
 `make eco-source eco-synth top-ovfl`, `make eco-signoff` and `make
