@@ -9,6 +9,7 @@
 ECO_SIGNOFF     := $(BUILD)/signoff/swl_top_ovfl
 ECO_CHECKS      := $(BUILD)/checks_ovfl
 ECO_CHECK_TOOLS := $(ECO_SRC)/scripts
+ECO_PART_VIEWS  := $(BUILD)/part/views
 
 # The released checks' variables, pointed at the ECO top
 ECO_CHECK_VARS := CHECKS=$(ECO_CHECKS) PICTURE_DIR=$(BUILD)/picture_ovfl \
@@ -18,9 +19,10 @@ ECO_CHECK_VARS := CHECKS=$(ECO_CHECKS) PICTURE_DIR=$(BUILD)/picture_ovfl \
 # Hand-off of the ECO top with the released partition's views
 ECO_HANDOFF_VARS := HANDOFF=$(BUILD)/handoff_ovfl HANDOFF_RESULTS_top=../top_ovfl/results \
                     SIGNOFF_DIR_top=$(ECO_SIGNOFF) HANDOFF_CONFIG_top=signoff/swl_top_ovfl.toml \
-                    HANDOFF_VARS_top='--var build=$(BUILD) --var part_views=$(BUILD)/part/views'
+                    HANDOFF_VARS_top='--var build=$(BUILD) --var part_views=$(ECO_PART_VIEWS)'
 
-# Every step runs even after a failure, and the target fails if any did.
+# Every step runs even after a failure (signoff_steps of the Makefile), and
+# the target fails if any did.
 ECO_CHECK_STEPS := \
   "$(MAKE) --no-print-directory eco-reset-x" \
   "$(MAKE) --no-print-directory eco-scan-shift" \
@@ -39,17 +41,14 @@ ECO_CHECK_STEPS := \
 # ----------------------------------------------------------------------------
 eco-signoff:
 	signoff run signoff/swl_top_ovfl.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF) \
-	  -D build=$(BUILD) -D part_views=$(BUILD)/part/views
+	  -D build=$(BUILD) -D part_views=$(ECO_PART_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 eco-checks:
 	@failed=""; \
-	for step in $(ECO_CHECK_STEPS); do \
-	  echo "== $$step"; \
-	  bash -c "$$step" || failed="$$failed\n  $$step"; \
-	done; \
+	$(call signoff_steps,$(ECO_CHECK_STEPS)); \
 	if [ -n "$$failed" ]; then echo -e "failed ECO checks:$$failed"; exit 1; fi
 
 # The reset and latency benches run on the patched RTL: their scripts work
@@ -68,7 +67,7 @@ eco-latency: eco-check-tools
 # Every chain through the ECO top's netlist, the new flags included
 eco-scan-shift:
 	$(SCAN_SHIFT) --level top --netlist $(TOP_OVFL_RESULTS)/6_final.v \
-	  --netlist $(BUILD)/part/views/swl_part.v --out $(SCAN_SHIFT_DIR)/top_ovfl
+	  --netlist $(ECO_PART_VIEWS)/swl_part.v --out $(SCAN_SHIFT_DIR)/top_ovfl
 
 # ----------------------------------------------------------------------------
 # Picture

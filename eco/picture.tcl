@@ -19,6 +19,11 @@ if {[llength $names] == 0} {
 foreach name $names {
   gui::highlight_inst $name 0
 }
+foreach net [$block getNets] {
+  if {[string match ovfl_* [$net getName]]} {
+    gui::highlight_net [$net getName] 1
+  }
+}
 
 # Area: the cells' extent and 4 um around it
 set dbu [$block getDbUnitsPerMicron]
@@ -27,11 +32,6 @@ set x1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($db
 set y1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu) - 4}]
 set x2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu) + 4}]
 set y2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu) + 4}]
-foreach net [$block getNets] {
-  if {[string match ovfl_* [$net getName]]} {
-    gui::highlight_net [$net getName] 1
-  }
-}
 
 # View
 gui::set_display_controls "*" visible false
