@@ -56,7 +56,7 @@ R28   swl_top     3       routed, Vt    +10.4  0.0       +3.8       0         0 
 R29   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    release 1.2, = R27
 R29   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    release 1.2, = R27
 R30   swl_top     3       ECO route     \-     \-        \-         \-        2    OVFL change on R27, open
-R31   swl_top     3       ECO route     +10.1  0.0       +4.8       0         0    26,762 placed, signed off
+R31   swl_top     3       ECO route     +10.1  0.0       +4.8       0         0    trials 24-29, signed off
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -70,5 +70,7 @@ release_1_1.rst, and the release run R29 of release 1.2 in
 release_1_2.rst. R26's sizing figure is the estimate before its route,
 and R25's and R26's DRC figures are the router's after its first pass,
 before each run was stopped. R30's DRC figure is the router's at the end
-of its last trial. R31's figures are the ECO stage's own reports on the
-flow's constraints; its sign-off figures are in its record.
+of its last trial. R31's figures are those of its last trial (29) in
+the ECO stage's own reports on the flow's constraints; trials 24 to 28
+failed or were stopped, and its record gives each with its sign-off
+figures.

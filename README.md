@@ -91,6 +91,11 @@ table.
 | Partition cells | about 26,000 planned | 30,882 synthesized, 40,711 placed | R27 sign-off (accdc6a) |
 | Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,713 placed | R27 sign-off (accdc6a) |
 | Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R27 sign-off (accdc6a) |
+| Sign-off, ECO top (revision 2) | SIGNOFF PASS | SIGNOFF PASS, 30 groups with `--record`; 31 with the record check | R31 sign-off of the stage of 0d76ed3; `make eco-signoff` at d5270cc |
+| ECO: start cells moved | 0 | 0 | R31 sign-off (goals) |
+| ECO: cells added | 47 to 61 (specification's estimate) | 49 | R31 sign-off (goals) |
+| Setup at SS / hold at FF, ECO top | >= 0 | +7.6 ps / +5.6 ps | R31 sign-off |
+| Own checks and hand-off, ECO top | pass | all pass, view arcs within 0.144 ps, 10 of 10 targeted mutants caught | R31, `make eco-checks` at fc2ea18 |
 
 ## RTL freeze
 
@@ -402,10 +407,9 @@ module. `make model` also needs Debian's `rumur`.
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
 shift and partition views read, and runs that lane beside the function
-checks. `bash .ci/run` on a clean clone of commit 570bd2a, with HOME set
-to an empty folder, passed all 16 steps in 27.2 minutes beside a
-sign-off run; on commit 9978a7e it had taken 22.5 minutes with no other
-run.
+checks. `bash .ci/run` on a clean clone of commit 1d6fb09, with HOME set
+to an empty folder, passed all 16 steps in 22.6 minutes with no other
+run; on commit 570bd2a it had taken 27.2 minutes beside a sign-off run.
 
 Each level's flow runs at its own pinned thread count (`PART_CORES` = 8,
 `TOP_CORES` = 6), whatever `NUM_CORES` says; `NUM_CORES` sets the
