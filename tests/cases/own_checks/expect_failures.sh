@@ -201,4 +201,35 @@ expect judged_other_gds "GDS: $JUDGED/views/swl_block.gds differs from build/blo
   python3 scripts/judged_files.py --config $JUDGED/swl_block.toml --signoff $JUDGED/signoff \
   --odb $JUDGED/6_final.odb --views $JUDGED/views --design swl_block
 
+# ----------------------------------------------------------------------------
+# GDS comparison apart from date stamps: a moved shape and a cut stream
+# ----------------------------------------------------------------------------
+# write_gds NAME YEAR X: a one-box stream dated YEAR with the box at X
+write_gds() {
+  python3 - "$SCRATCH/$1.gds" "$2" "$3" <<'PY'
+import struct, sys
+path, year, x = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
+def rec(kind, dtype, payload=b""):
+    return struct.pack(">HBB", 4 + len(payload), kind, dtype) + payload
+date = struct.pack(">12h", year, 1, 1, 0, 0, 0, year, 1, 1, 0, 0, 0)
+xy = struct.pack(">10i", x, 0, x + 100, 0, x + 100, 100, x, 100, x, 0)
+stream = (rec(0x00, 2, struct.pack(">h", 600)) + rec(0x01, 2, date)
+          + rec(0x02, 6, b"LIB\0") + rec(0x03, 5, bytes.fromhex("3e4189374bc6a7f0" "3944b82fa09b5a54"))
+          + rec(0x05, 2, date) + rec(0x06, 6, b"TOP\0")
+          + rec(0x08, 0) + rec(0x0D, 2, struct.pack(">h", 1)) + rec(0x0E, 2, struct.pack(">h", 0))
+          + rec(0x10, 3, xy) + rec(0x11, 0) + rec(0x07, 0) + rec(0x04, 0))
+open(path, "wb").write(stream)
+PY
+}
+write_gds base 2026 0
+write_gds redated 2027 0
+write_gds moved 2026 4
+head -c -4 "$SCRATCH/base.gds" > "$SCRATCH/cut.gds"  # without its ENDLIB record
+python3 scripts/gds_digest.py "$SCRATCH/base.gds" "$SCRATCH/redated.gds" > "$SCRATCH/gds_redated.log" 2>&1 \
+  || { echo "NOT PASSED          gds_redated (streams that differ in their dates alone)"; tail -3 "$SCRATCH/gds_redated.log"; failed=1; }
+expect gds_moved_shape "gds_digest: DIFFER: $SCRATCH/moved.gds" \
+  python3 scripts/gds_digest.py "$SCRATCH/base.gds" "$SCRATCH/moved.gds"
+expect gds_cut_stream "no ENDLIB record" \
+  python3 scripts/gds_digest.py "$SCRATCH/base.gds" "$SCRATCH/cut.gds"
+
 exit $failed
