@@ -44,7 +44,11 @@ TOP_PLACE      := flow/top/strip_fence.tcl flow/top/place_post.tcl flow/top/chan
                   flow/top/scan_stitch.tcl
 TOP_CLOCK      := flow/top/clock.tcl flow/top/clock_post.tcl flow/top/clock_measure.tcl \
                   flow/top/clock_buffers.tcl
-TOP_LATENCY    := $(wildcard $(PART_VIEWS)/swl_part_*_latency.rpt)
+# The partition's latency reports, where its views have them (views taken
+# after the tree). Expanded when the stamp's recipe runs, after the views are
+# built: expanded when make starts, a clean build's stamp lacked them, and
+# the next make, which found them, built the top's tree again (run R32).
+TOP_LATENCY     = $(wildcard $(PART_VIEWS)/swl_part_*_latency.rpt)
 
 # The top is placed on the routed partition's views. PART_VIEW_TARGET set to
 # part-abstract starts it on the placed partition instead.
