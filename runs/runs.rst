@@ -57,6 +57,8 @@ R29   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0 
 R29   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    release 1.2, = R27
 R30   swl_top     3       ECO route     \-     \-        \-         \-        2    OVFL change on R27, open
 R31   swl_top     3       ECO route     +10.1  0.0       +4.8       0         0    trials 24-29, signed off
+R32   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    clean clone of 88f4197, = R29
+R32   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    = R29; ECO branch stopped
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -67,7 +69,10 @@ number, with the tool's lines, the diagnosis and the fix that followed.
 The release run R21, a ``make signoff`` from a clean checkout, is
 recorded in release_1_0.rst, and the release run R23 of release 1.1 in
 release_1_1.rst, and the release run R29 of release 1.2 in
-release_1_2.rst. R26's sizing figure is the estimate before its route,
+release_1_2.rst. R32, a release run of release 1.3 on commit 88f4197,
+built both levels equal to R29 and was stopped in its ECO branch by a
+stale stamp of the top's tree stage; its record is
+r32_release_run.rst. R26's sizing figure is the estimate before its route,
 and R25's and R26's DRC figures are the router's after its first pass,
 before each run was stopped. R30's DRC figure is the router's at the end
 of its last trial. R31's figures are those of its last trial (29) in

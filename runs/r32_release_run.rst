@@ -1,0 +1,110 @@
+.. ==========================================================================
+.. r32_release_run.rst : first release run of release 1.3, stopped
+.. ==========================================================================
+
+==========================================================================
+R32: release run on commit 88f4197, ECO branch stopped on a stale stamp
+==========================================================================
+
+1. Run
+======
+
+R32 was to be the release run of release 1.3 on commit 88f4197. It
+cloned the repository at that commit into an empty folder, linked its
+build folder to an empty folder on the local cache, and ran ``make
+signoff`` with no arguments from 10:34 (UTC, 27 December). The machine
+was of the project's kind (AMD EPYC, family 25, model 1, under KVM, 15
+cores with one thread each, 47 GiB), and ran the same steps 1.2 to 1.6
+times slower than in R29: global placement of the partition 15.5 min
+against 11.9 (CPU time 927 s against 719 s), the tree stage's timing
+repair 1,114 s against 737 s.
+
+``signoff run signoff/swl_part.toml --release`` ran beside it in the
+clone once the partition was built (six threads, 14:04 to 14:25).
+
+2. Released levels
+==================
+
+The partition was built by 14:04 and the top by 15:31. Both equal R29's
+(release 1.2), compared by checksum:
+
+* partition: synthesized netlist, routed database (``5_route.odb``),
+  final netlist before and after the repair stage, the repair stage's
+  log but for its run times (49 swaps, setup +10.0 ps at SS, hold
+  +2.3 ps at FF in the flow's report), and the views: LEF, netlist, SDC
+  and the nine Liberty files;
+* top: synthesized netlist, placed and clock-tree databases, routed
+  database, final netlist and database before and after the repair
+  stage, its SDC and its 129 Vt swaps (setup +10.1 ps at SS, hold
+  +4.8 ps at FF in the flow's report).
+
+The partition view's GDS and SPEF, and the top's SPEF and GDS, differ
+from R29's only in date stamps: the SPEF files in their ``*DATE`` line,
+and the GDS files in the date fields of their BGNLIB and BGNSTR records.
+``scripts/gds_digest.py``, written for this comparison, reads each stream
+record by record without those dates and found both pairs equal
+(7,247,508 records, 259 of them dated, in the partition's). The
+partition view's GDS of R27 is equal to R29's in the same way, which
+explains why R31's levels check needed R29's views (record R31).
+
+The release run of the partition gave SIGNOFF PASS with 28 groups;
+lock, frozen, antenna, rebuilt, levels and faults had nothing to judge
+(the clone has no copy of the locked limits beside it).
+
+3. The fault
+============
+
+After the top was built, ``make signoff`` started the ECO's steps beside
+the released levels' steps. The first of them, ``make eco-source
+eco-synth top-ovfl``, began at 15:32 to build the top's clock tree again
+(``build/top/logs/4_1_cts.tmp.log``), beside the running sign-off of the
+partition and the release run of the top, which read the top's results.
+
+The tree stage's stamp (``build/top/stamps/cts.stamp``) had been
+rewritten at 15:32:09. Its inputs include the partition's latency
+reports, which ``flow/top/top.mk`` listed as ``TOP_LATENCY :=
+$(wildcard ...)``. That list is made when make reads its files: the
+``make signoff`` of a clean checkout reads them before the partition
+exists, so its stamp of the top's tree had no latency reports. The
+ECO's make, started after the partition was built, found them, so its
+stamp differed, and make began the top's tree again. Each of the 17
+stamps of both levels, computed again afterwards as a fresh make
+computes them, was equal to the stored one, the tree's as the ECO's make
+had rewritten it. The tree stage itself reads the reports
+when it runs, so the top of R32 was built on them (its log names them)
+and equals R29's; the fault is in the stamp alone.
+
+It did not show before:
+
+* R29 (release 1.2) ran ``make signoff`` on a clean checkout too, but
+  none of its steps after the build went through the top's stages.
+* A make started once the partition's views exist, such as ``make top``
+  on a built partition, finds the reports from the start.
+* The ``make signoff`` recipe that runs the ECO beside the released
+  steps had been tried only with stand-in steps (record R31).
+
+4. Action
+=========
+
+* The ECO's steps were stopped at 15:33, the tree stage before it wrote
+  a result. The top's results stayed those
+  of 14:17 to 15:31, which the released steps judge.
+* Commit 0eb219b makes the list when the stamp's recipe runs (``=``
+  in place of ``:=``), after the partition's views are built. A make
+  started before the views exist then lists them as a make started
+  after does.
+* The release run is made again on commit 0eb219b (R33), since the fix
+  changes ``flow/top/top.mk``, which every stage of the top lists among
+  its inputs.
+* ``make signoff`` of R32 was left to run its released steps at the
+  lowest priority, beside R33. Its ECO steps end as failed ("ECO steps
+  (no result)"), so its exit status will be 1.
+
+5. Not done
+===========
+
+* No check of the project would find a stamp that a second make
+  computes otherwise. CI takes the partition only, whose stamps list
+  no build output by a wildcard; the top's stages are not in CI.
+* R32's released steps were still running when this record was
+  written; section 2 gives what had finished.

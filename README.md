@@ -54,7 +54,11 @@ what the margins are kept for.
 Revision 2 (the OVFL register and block identifier 0x53574C02) is made
 as an ECO on the top of release 1.2. Its sign-off gave SIGNOFF PASS with
 `--record` on a copy of R27's top (record R31), and its own checks and
-hand-off pass there. It is not released yet (section below).
+hand-off pass there. It is not released yet (section below). A first
+release run of release 1.3 on commit 88f4197 (R32) rebuilt both released
+levels equal to release 1.2 by checksum, but its ECO branch began to
+build the top's clock tree again on a stale stamp; commit 0eb219b mends
+the stamp, and the release run is to be made again on it.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures below come from run R27 (repair stages
@@ -185,7 +189,7 @@ Closed:
   view is written in a session of its own. Every stage of the top that
   times it lists the views among its stamp's inputs.
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
-  16 cases, and the bad targets of the scan, latency, mutant and CI
+  18 cases, two of them for `scripts/gds_digest.py`, and the bad targets of the scan, latency, mutant and CI
   checks), pass on R27: scan shift and capture simulation through every
   chain, uncontended latency (12 cycles), SLVT share (14.9% and 9.0%),
   clock report (partitions +3.0 to +11.2 ps at SS and +3.0 to +18.1 ps
@@ -209,9 +213,18 @@ Open, each with its figures in the run records:
 
 * Release 1.3 (revision 2, OVFL register and ID 0x53574C02): the ECO is
   signed off and its own checks pass on a copy of R27's top (R31), and
-  `make signoff` now builds and judges it, but the clean-checkout `make
-  signoff` of a release commit and `signoff run --release` on the ECO
-  and both levels have not been run (section below).
+  `make signoff` now builds and judges it. The release run R32 on commit
+  88f4197 built both levels equal to R29, and `signoff run --release`
+  gave SIGNOFF PASS on its partition (28 groups). Its ECO branch was
+  stopped: the top's clock-tree stamp, made when `make signoff` started,
+  lacked the partition's latency reports, and the ECO's own make, which
+  found them, began to build the top's tree again beside the released
+  sign-off steps (record R32, mended in commit 0eb219b). A
+  clean-checkout `make signoff` of a release commit with the ECO, and
+  `signoff run --release` on the ECO and on the top, are not done. On
+  R32's machine a whole `make signoff` takes longer than seven hours.
+* No check finds a stage stamp that a second make computes otherwise
+  (the fault of R32). CI takes the partition only.
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on the `core_rst_n` paths into the AXI registers, whose hold buffers
   the mode stage inserts after the setup repair at global route. Three
@@ -403,6 +416,7 @@ module. `make model` also needs Debian's `rumur`.
 | `make eco-signoff`, `make eco-checks` | Sign-off of the ECO top in `build/signoff/swl_top_ovfl`, and every own check and the hand-off on it (`build/checks_ovfl`, `build/handoff_ovfl`) |
 | `make eco-mutants`, `make eco-mutants-bad`, `make eco-picture` | Targeted mutants of the OVFL logic on the patched bench, their bad case, and the picture of the ECO's cells |
 | `make top-ovfl-hold-bad`, `make eco-design-json-bad` | Bad cases of the ECO's held-net check and of the copy's design.json |
+| `python3 scripts/gds_digest.py A.gds B.gds` | Whether two GDS streams are equal apart from their date stamps (bad cases in `make own-checks-bad`) |
 
 CI takes the partition through global placement and scan stitch
 (`3_3_place_gp.odb`), which its checks, early sign-off run, placed scan
