@@ -184,3 +184,15 @@ OWN_BAD := tests/cases/own_checks
 
 own-checks-bad:
 	FLOW_HOME=$(FLOW_HOME) bash $(OWN_BAD)/expect_failures.sh
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# On a built tree, each stage stamp as a fresh make computes it against the
+# stored one. A stamp that the next make computes otherwise builds its stage
+# again (run R32, whose ECO steps began to build the top's tree again).
+STAMP_CHECK_TARGETS ?= part top
+
+.PHONY: stamp-check
+stamp-check:
+	$(PYTHON) scripts/stamp_check.py BUILD=$(BUILD) $(STAMP_CHECK_TARGETS)

@@ -232,4 +232,23 @@ expect gds_moved_shape "gds_digest: DIFFER: $SCRATCH/moved.gds" \
 expect gds_cut_stream "no ENDLIB record" \
   python3 scripts/gds_digest.py "$SCRATCH/base.gds" "$SCRATCH/cut.gds"
 
+# ----------------------------------------------------------------------------
+# Stage stamps: a report list expanded when make starts (the fault of R32)
+# ----------------------------------------------------------------------------
+# stamp_case NAME SETTINGS: a scratch copy of the case built once by make
+stamp_case() {
+  rm -rf "$SCRATCH/$1" && cp -r tests/cases/stamp_check "$SCRATCH/$1"
+  make -s -C "$SCRATCH/$1" ROOT="$PWD" $2 > "$SCRATCH/$1.build.log" 2>&1 \
+    || { echo "NOT BUILT           $1"; tail -3 "$SCRATCH/$1.build.log"; failed=1; }
+}
+stamp_case stamps_at_start REPORTS_AT_START=1
+expect stamps_at_start "stamp_check: FAIL: 1 of 1 stamps differ from a fresh make's: out/stage.stamp" \
+  python3 scripts/stamp_check.py -C "$SCRATCH/stamps_at_start" ROOT="$PWD" REPORTS_AT_START=1 all
+stamp_case stamps_at_recipe ""
+python3 scripts/stamp_check.py -C "$SCRATCH/stamps_at_recipe" ROOT="$PWD" all > "$SCRATCH/stamps_at_recipe.log" 2>&1 \
+  || { echo "NOT PASSED          stamps_at_recipe (a list expanded when the recipe runs)"; tail -3 "$SCRATCH/stamps_at_recipe.log"; failed=1; }
+rm -f "$SCRATCH/stamps_at_recipe/out/stage.stamp"
+expect stamps_missing "stored stamp out/stage.stamp is missing" \
+  python3 scripts/stamp_check.py -C "$SCRATCH/stamps_at_recipe" ROOT="$PWD" all
+
 exit $failed

@@ -189,7 +189,8 @@ Closed:
   view is written in a session of its own. Every stage of the top that
   times it lists the views among its stamp's inputs.
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
-  18 cases, two of them for `scripts/gds_digest.py`, and the bad targets of the scan, latency, mutant and CI
+  20 cases, two of them for `scripts/gds_digest.py` and two for
+  `scripts/stamp_check.py`, and the bad targets of the scan, latency, mutant and CI
   checks), pass on R27: scan shift and capture simulation through every
   chain, uncontended latency (12 cycles), SLVT share (14.9% and 9.0%),
   clock report (partitions +3.0 to +11.2 ps at SS and +3.0 to +18.1 ps
@@ -223,8 +224,12 @@ Open, each with its figures in the run records:
   clean-checkout `make signoff` of a release commit with the ECO, and
   `signoff run --release` on the ECO and on the top, are not done. On
   R32's machine a whole `make signoff` takes longer than seven hours.
-* No check finds a stage stamp that a second make computes otherwise
-  (the fault of R32). CI takes the partition only.
+* `make stamp-check` (after commit 0eb219b) compares each stage stamp
+  of a built tree with the one that a fresh make computes, and its bad
+  case rebuilds R32's fault in a small make file. It is not a step of
+  `make signoff`, and CI, which takes the partition only, does not run
+  it on a build. On R32's clone, after the ECO's make had rewritten the
+  tree's stamp, it found all 19 stamps of both levels equal.
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on the `core_rst_n` paths into the AXI registers, whose hold buffers
   the mode stage inserts after the setup repair at global route. Three
@@ -416,6 +421,7 @@ module. `make model` also needs Debian's `rumur`.
 | `make eco-signoff`, `make eco-checks` | Sign-off of the ECO top in `build/signoff/swl_top_ovfl`, and every own check and the hand-off on it (`build/checks_ovfl`, `build/handoff_ovfl`) |
 | `make eco-mutants`, `make eco-mutants-bad`, `make eco-picture` | Targeted mutants of the OVFL logic on the patched bench, their bad case, and the picture of the ECO's cells |
 | `make top-ovfl-hold-bad`, `make eco-design-json-bad` | Bad cases of the ECO's held-net check and of the copy's design.json |
+| `make stamp-check` | Each stage stamp of the built levels against a fresh make's, which would build the stage again if they differ (bad cases in `make own-checks-bad`) |
 | `python3 scripts/gds_digest.py A.gds B.gds` | Whether two GDS streams are equal apart from their date stamps (bad cases in `make own-checks-bad`) |
 
 CI takes the partition through global placement and scan stitch
