@@ -228,8 +228,9 @@ Open, each with its figures in the run records:
   of a built tree with the one that a fresh make computes, and its bad
   case rebuilds R32's fault in a small make file. It is not a step of
   `make signoff`, and CI, which takes the partition only, does not run
-  it on a build. On R32's clone, after the ECO's make had rewritten the
-  tree's stamp, it found all 19 stamps of both levels equal.
+  it on a build. `scripts/stamp_check.py top` in R32's clone, after the
+  ECO's make had rewritten the tree's stamp, found all 19 stamps of
+  both levels equal.
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on the `core_rst_n` paths into the AXI registers, whose hold buffers
   the mode stage inserts after the setup repair at global route. Three
