@@ -97,14 +97,50 @@ It did not show before:
   changes ``flow/top/top.mk``, which every stage of the top lists among
   its inputs.
 * ``make signoff`` of R32 was left to run its released steps at the
-  lowest priority, beside R33. Its ECO steps end as failed ("ECO steps
-  (no result)"), so its exit status will be 1.
+  lowest priority, beside R33 (section 5).
 
-5. Not done
+5. Released steps
+=================
+
+``make signoff`` of R32 ran the released levels' steps at the lowest
+priority beside R33 and ended at 16:49 with exit status 2. The only
+failed step named is "ECO steps (no result)"; every step of the released
+levels passed, with the figures of R29 (release 1.2). The verdicts are
+given in the following table.
+
+==============================  ==================================================
+Step                            Result
+==============================  ==================================================
+signoff swl_part                SIGNOFF PASS, 28 groups (lock, frozen, antenna,
+                                rebuilt, levels, faults not applicable)
+signoff swl_top                 SIGNOFF PASS, 29 groups (lock, frozen, antenna,
+                                rebuilt, faults not applicable); setup
+                                +10.7 ps, hold +5.7 ps, 151.55 mW
+reset_x_sim                     RESET X PASS
+scan-shift-sim                  SCAN SHIFT PASS, 874 and 1996 shifts, 2 capture
+                                pulses
+latency-check                   LATENCY PASS, 12 cycles (limit 16)
+clock-report                    partitions +3.0 to +11.2 ps at SS, +3.0 to
+                                +18.1 ps at FF
+flat-timing                     setup +10 ps at SS, hold +5 ps at FF
+ir-at-peak                      PASS, VDD 1.537% (u_part3), VSS 1.742%
+                                (u_part1)
+vt_share                        PASS, SLVT 14.9% and 9.0%
+handoff                         PASS: judged files (9 and 14), abstracts, six
+                                view_arcs within 2 ps
+ECO steps                       stopped (section 4)
+==============================  ==================================================
+
+``signoff run signoff/swl_top.toml --release`` ran in the clone from
+15:31 to 16:24 (four threads, at the lowest priority from 15:36) and
+gave SIGNOFF PASS with 29 groups; lock, frozen, antenna, rebuilt and
+faults had nothing to judge. With the partition's release run (section
+2), release 1.2 signs off unchanged from a clean checkout of 88f4197.
+
+6. Not done
 ===========
 
 * No check of the project would find a stamp that a second make
   computes otherwise. CI takes the partition only, whose stamps list
   no build output by a wildcard; the top's stages are not in CI.
-* R32's released steps were still running when this record was
-  written; section 2 gives what had finished.
+* The ECO was neither built nor judged in R32.

@@ -56,7 +56,9 @@ as an ECO on the top of release 1.2. Its sign-off gave SIGNOFF PASS with
 `--record` on a copy of R27's top (record R31), and its own checks and
 hand-off pass there. It is not released yet (section below). A first
 release run of release 1.3 on commit 88f4197 (R32) rebuilt both released
-levels equal to release 1.2 by checksum, but its ECO branch began to
+levels equal to release 1.2 by checksum and signed them off again (every
+own check, `make handoff` and `signoff run --release` pass), but its ECO
+branch began to
 build the top's clock tree again on a stale stamp; commit 0eb219b mends
 the stamp, and the release run is to be made again on it.
 
@@ -215,14 +217,15 @@ Open, each with its figures in the run records:
 * Release 1.3 (revision 2, OVFL register and ID 0x53574C02): the ECO is
   signed off and its own checks pass on a copy of R27's top (R31), and
   `make signoff` now builds and judges it. The release run R32 on commit
-  88f4197 built both levels equal to R29, and `signoff run --release`
-  gave SIGNOFF PASS on its partition (28 groups). Its ECO branch was
+  88f4197 built both levels equal to R29, its released steps all passed,
+  and `signoff run --release` gave SIGNOFF PASS on both levels (28 and
+  29 groups). Its ECO branch was
   stopped: the top's clock-tree stamp, made when `make signoff` started,
   lacked the partition's latency reports, and the ECO's own make, which
   found them, began to build the top's tree again beside the released
   sign-off steps (record R32, mended in commit 0eb219b). A
   clean-checkout `make signoff` of a release commit with the ECO, and
-  `signoff run --release` on the ECO and on the top, are not done. On
+  `signoff run --release` on the ECO, are not done. On
   R32's machine a whole `make signoff` takes longer than seven hours.
 * `make stamp-check` (after commit 0eb219b) compares each stage stamp
   of a built tree with the one that a fresh make computes, and its bad
