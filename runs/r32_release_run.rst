@@ -137,10 +137,30 @@ gave SIGNOFF PASS with 29 groups; lock, frozen, antenna, rebuilt and
 faults had nothing to judge. With the partition's release run (section
 2), release 1.2 signs off unchanged from a clean checkout of 88f4197.
 
-6. Not done
+6. ECO stage on R32's top
+=========================
+
+Once ``make signoff`` had ended, ``make top-ovfl TOP_OVFL_START=`` ran
+the ECO stage by hand in the clone on R32's routed top (the empty start
+takes the database in ``build/top/eco/results`` without going through the
+top's stages), on the patched synthesis that the stopped ECO branch had
+made (equal by checksum to R31's), at nice 10 beside R33, from 16:36 to
+16:57. It behaved as R31's trial 29: attempt 1 stopped with FLW-1064 and
+named ``_12664_`` and ``_08900_``, attempt 2 routed them again as well
+and ended with 0 violations after four passes (202, 10, 1, 0; 3.5 min),
+49 cells added, 96 nets routed again, chain 6's top segment from 504 to
+508 flops, setup +10.1 ps at SS and hold +4.8 ps at FF before and after.
+Its final database, DEF, netlist and SDC equal trial 29's by checksum;
+its SPEF and GDS differ only in their date stamps (``gds_digest.py``).
+The script therefore applies to the top as make rebuilds it from the
+committed files, with the same result as on R31's copy of R27. Neither
+sign-off nor the own checks of the ECO were run on it in this session.
+
+7. Not done
 ===========
 
 * No check of the project would find a stamp that a second make
   computes otherwise. CI takes the partition only, whose stamps list
   no build output by a wildcard; the top's stages are not in CI.
-* The ECO was neither built nor judged in R32.
+* The ECO was not judged in R32: ``make signoff``'s ECO steps were
+  stopped, and the stage of section 6 was run by hand afterwards.

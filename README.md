@@ -60,7 +60,9 @@ levels equal to release 1.2 by checksum and signed them off again (every
 own check, `make handoff` and `signoff run --release` pass), but its ECO
 branch began to
 build the top's clock tree again on a stale stamp; commit 0eb219b mends
-the stamp, and the release run is to be made again on it.
+the stamp, and the release run is to be made again on it. Run by hand on
+R32's top, the ECO stage (`make top-ovfl`) gave a database equal by
+checksum to R31's.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures below come from run R27 (repair stages
