@@ -58,9 +58,9 @@ hand-off pass there. It is not released yet (section below). A first
 release run of release 1.3 on commit 88f4197 (R32) rebuilt both released
 levels equal to release 1.2 by checksum and signed them off again (every
 own check, `make handoff` and `signoff run --release` pass), but its ECO
-branch began to
-build the top's clock tree again on a stale stamp; commit 0eb219b mends
-the stamp, and the release run is to be made again on it. Run by hand on
+branch began to build the top's clock tree again on a stale stamp;
+commit 0eb219b mends the stamp, and the release run is to be made again
+on it. Run by hand on
 R32's top, the ECO stage (`make top-ovfl`) gave a database equal by
 checksum to R31's.
 
@@ -194,8 +194,8 @@ Closed:
   times it lists the views among its stamp's inputs.
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
   20 cases, two of them for `scripts/gds_digest.py` and two for
-  `scripts/stamp_check.py`, and the bad targets of the scan, latency, mutant and CI
-  checks), pass on R27: scan shift and capture simulation through every
+  `scripts/stamp_check.py`, and the bad targets of the scan, latency,
+  mutant and CI checks), pass on R27: scan shift and capture simulation through every
   chain, uncontended latency (12 cycles), SLVT share (14.9% and 9.0%),
   clock report (partitions +3.0 to +11.2 ps at SS and +3.0 to +18.1 ps
   at FF from the strip's registers, against 30 ps), flat timing (+10 ps
@@ -221,15 +221,15 @@ Open, each with its figures in the run records:
   `make signoff` now builds and judges it. The release run R32 on commit
   88f4197 built both levels equal to R29, its released steps all passed,
   and `signoff run --release` gave SIGNOFF PASS on both levels (28 and
-  29 groups). Its ECO branch was
-  stopped: the top's clock-tree stamp, made when `make signoff` started,
-  lacked the partition's latency reports, and the ECO's own make, which
-  found them, began to build the top's tree again beside the released
-  sign-off steps (record R32, mended in commit 0eb219b). A
-  clean-checkout `make signoff` of a release commit with the ECO, and
-  `signoff run --release` on the ECO, are not done. On
-  R32's machine a whole `make signoff` takes longer than seven hours.
-* `make stamp-check` (after commit 0eb219b) compares each stage stamp
+  29 groups). Its ECO branch was stopped: the top's clock-tree stamp,
+  made when `make signoff` started, lacked the partition's latency
+  reports, and the ECO's own make, which found them, began to build the
+  top's tree again beside the released sign-off steps (record R32,
+  mended in commit 0eb219b). A clean-checkout `make signoff` of a
+  release commit with the ECO, and `signoff run --release` on the ECO,
+  are not done. On R32's machine a whole `make signoff` takes longer
+  than seven hours.
+* `make stamp-check` (commit e4697a0) compares each stage stamp
   of a built tree with the one that a fresh make computes, and its bad
   case rebuilds R32's fault in a small make file. It is not a step of
   `make signoff`, and CI, which takes the partition only, does not run
