@@ -50,7 +50,7 @@ def stamp_commands(args):
     for line in joined.splitlines():
         line = line.strip().lstrip("@")
         match = STAMP_COMMAND.match(line)
-        if match and "stamp.py" in match.group("head"):
+        if match:
             commands.append(match)
     return commands
 
