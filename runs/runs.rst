@@ -59,6 +59,9 @@ R30   swl_top     3       ECO route     \-     \-        \-         \-        2 
 R31   swl_top     3       ECO route     +10.1  0.0       +4.8       0         0    trials 24-29, signed off
 R32   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    clean clone of 88f4197, = R29
 R32   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    = R29; ECO branch stopped
+R33   swl_part    3       routed, Vt    +10.0  0.0       +2.3       0         0    release 1.3 (0eb219b), = R29
+R33   swl_top     3       routed, Vt    +10.1  0.0       +4.8       0         0    release 1.3, = R29
+R33   swl_top     3       ECO route     +10.1  0.0       +4.8       0         0    release 1.3, = R31 trial 29
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -72,7 +75,9 @@ release_1_1.rst, and the release run R29 of release 1.2 in
 release_1_2.rst. R32, a release run of release 1.3 on commit 88f4197,
 built both levels equal to R29 and was stopped in its ECO branch by a
 stale stamp of the top's tree stage; its record is
-r32_release_run.rst. R26's sizing figure is the estimate before its route,
+r32_release_run.rst. The release run R33 of release 1.3 on commit
+0eb219b, made in two parts in one clone, is recorded in
+release_1_3.rst. R26's sizing figure is the estimate before its route,
 and R25's and R26's DRC figures are the router's after its first pass,
 before each run was stopped. R30's DRC figure is the router's at the end
 of its last trial. R31's figures are those of its last trial (29) in
