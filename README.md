@@ -15,8 +15,9 @@ instances of one hardened table partition (`swl_part`: three ways of two
 
 The picture shows the routed top of run R27 (428.22 x 214.11 um) with
 the routed partition of the same run placed at each of its four
-instances; the release run R29 rebuilt both equal by checksum. The strip
-along the west edge holds the top's own logic and the two map macros.
+instances; the release runs R29 and R33 rebuilt both equal by checksum.
+The strip along the west edge holds the top's own logic and the two map
+macros.
 The request and result pins are on the west edge, and the AXI, scan,
 clock and reset pins on the south edge next to the strip. Cells are
 coloured by the unit of the registers that they connect to, so the
@@ -26,56 +27,53 @@ and east edges around the hazard slots.
 
 ## Status
 
-The released design is release 1.2 (commit 01e710d): the table
-partition `swl_part` and the top `swl_top` of run R27, which the release
-run R29 rebuilt from a clean checkout with `make signoff` and no
-arguments, equal by checksum at both levels. In R29 `make signoff` gave
-SIGNOFF PASS on both levels and passed every own check and `make
-handoff`, and `signoff run --release` gave SIGNOFF PASS on both (28 and
-29 groups).
+The released design is release 1.3 (commit 0eb219b): the table
+partition `swl_part` and the top `swl_top` of release 1.2 (run R27),
+and revision 2 of the top (the OVFL register at 0x01C and block
+identifier 0x53574C02) as an ECO on that top's routed database
+(`swl_top_ovfl`, run R31). The release run R33 cloned 0eb219b into an
+empty folder and ran `make signoff` with no arguments. It rebuilt both
+levels equal by checksum to release 1.2 (R29) and the ECO top equal to
+R31's, signed off all three with SIGNOFF PASS (28, 29 and 30 groups),
+passed every own check of the released top and of the ECO top and both
+hand-offs, and exited 0. `signoff run --release` gave SIGNOFF PASS on
+all three configurations in that clone. R33 was made in two parts: the
+session that ran the first `make signoff` ended during the top's global
+route, and a second `make signoff` in the same clone went on from that
+stage (record `runs/release_1_3.rst`).
 
-Release 1.2 keeps margin against the routed result. Each level pins its
-own thread count in its make file (eight for the partition, six for the
-top), and the count is part of every layout stage's stamp. The
-partition's global-route estimate reads the signal layers' RC from a fit
-to its extraction (record R24), and its repair there keeps 15 ps of
-setup; the top's repair there keeps 11 ps. The repair on the routed
-database mends hold misses by slower Vt flavours too. The partition's
-routed database is 2.0 ps short of setup at SS before its repair stage
-(R27 and R29), against 14.4 ps on R18 and an aim of 5 ps. The top's is
-15.5 ps short on the `core_rst_n` paths into the AXI registers, which
-misses the aim (three tops have missed or met it in different ways,
-listed below). Release 1.1 rebuilt equal to its record only on the
-machine of its runs; release 1.2 was rebuilt later in a new clone on a
-machine of the same kind (AMD EPYC, 15 cores) and matched R27 at every
-stage. A routed database can still differ between machines, which is
-what the margins are kept for.
-
-Revision 2 (the OVFL register and block identifier 0x53574C02) is made
-as an ECO on the top of release 1.2. Its sign-off gave SIGNOFF PASS with
-`--record` on a copy of R27's top (record R31), and its own checks and
-hand-off pass there. It is not released yet (section below). A first
-release run of release 1.3 on commit 88f4197 (R32) rebuilt both released
-levels equal to release 1.2 by checksum and signed them off again (every
-own check, `make handoff` and `signoff run --release` pass), but its ECO
-branch began to build the top's clock tree again on a stale stamp;
-commit 0eb219b mends the stamp, and the release run is to be made again
-on it. Run by hand on
-R32's top, the ECO stage (`make top-ovfl`) gave a database equal by
-checksum to R31's.
+Release 1.2 (commit 01e710d) stays buildable and signed off: release
+1.3's commit rebuilds it unchanged, and `make top` and its sign-off are
+release 1.2's. Release 1.2 keeps margin against the routed result. Each
+level pins its own thread count in its make file (eight for the
+partition, six for the top), and the count is part of every layout
+stage's stamp. The partition's global-route estimate reads the signal
+layers' RC from a fit to its extraction (record R24), and its repair
+there keeps 15 ps of setup; the top's repair there keeps 11 ps. The
+repair on the routed database mends hold misses by slower Vt flavours
+too. The partition's routed database is 2.0 ps short of setup at SS
+before its repair stage (R27, R29 and R33), against 14.4 ps on R18 and
+an aim of 5 ps. The top's is 15.5 ps short on the `core_rst_n` paths
+into the AXI registers, which misses the aim (three tops have missed or
+met it in different ways, listed below). Release 1.2 and 1.3 were
+rebuilt in new clones on machines of the same kind (AMD EPYC, 15 cores)
+and matched R27 at every stage. A routed database can still differ
+between machines, which is what the margins are kept for.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures below come from run R27 (repair stages
-and sign-off of commit accdc6a, own checks at accdc6a and 0304893) and
-from the release run R29 (commit 01e710d), whose databases are equal.
+and sign-off of commit accdc6a, own checks at accdc6a and 0304893), from
+the release runs R29 (commit 01e710d) and R33 (commit 0eb219b), whose
+databases of the released levels are equal, and for the ECO top from
+R31 and R33, whose databases are equal.
 
 The targets are compared with the measured figures in the following
 table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R27 sign-off (accdc6a); R29 `signoff run --release` (01e710d) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R27 sign-off (accdc6a); R29 see Release 1.2 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | R27 sign-off (accdc6a); R29 `signoff run --release` (01e710d); R33 `make signoff` and `--release` (0eb219b) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | R27 sign-off (accdc6a); R29 see Release 1.2; R33 `make signoff` and `--release` (0eb219b) |
 | Throughput | 1.0 request a cycle | 1.0000 | R27 sign-off bench (accdc6a) |
 | Latency, request pin to result pin | at most 16 cycles | 12 | R27 sign-off bench, `make latency-check` (accdc6a) |
 | Hazard check with forward select | one cycle | one cycle, in the compare cycle | table model, bench `test=repeat` in R27 sign-off (accdc6a) |
@@ -99,11 +97,11 @@ table.
 | Partition cells | about 26,000 planned | 30,882 synthesized, 40,711 placed | R27 sign-off (accdc6a) |
 | Top cells of its own | about 15,000 planned | 16,697 synthesized, 26,713 placed | R27 sign-off (accdc6a) |
 | Mutants, partition draw | survivors get tests | 26 of 30, 19 of 20 | R27 sign-off (accdc6a) |
-| Sign-off, ECO top (revision 2) | SIGNOFF PASS | SIGNOFF PASS, 30 groups with `--record`; 31 with the record check | R31 sign-off of the stage of 0d76ed3; `make eco-signoff` at d5270cc |
-| ECO: start cells moved | 0 | 0 | R31 sign-off (goals) |
-| ECO: cells added | 47 to 61 (specification's estimate) | 49 | R31 sign-off (goals) |
-| Setup at SS / hold at FF, ECO top | >= 0 | +7.6 ps / +5.6 ps | R31 sign-off |
-| Own checks and hand-off, ECO top | pass | all pass, view arcs within 0.144 ps, 10 of 10 targeted mutants caught | R31, `make eco-checks` at fc2ea18 |
+| Sign-off, ECO top (revision 2) | SIGNOFF PASS | SIGNOFF PASS, 30 groups with `--record`; 31 with the record check (R31); 30 groups, the record check among them, lock not applicable in the clone (R33) | R31 sign-off of the stage of 0d76ed3; `make eco-signoff` at d5270cc; R33 `make signoff` and `--release` (0eb219b) |
+| ECO: start cells moved | 0 | 0 | R31 and R33 sign-off (goals) |
+| ECO: cells added | 47 to 61 (specification's estimate) | 49 | R31 and R33 sign-off (goals) |
+| Setup at SS / hold at FF, ECO top | >= 0 | +7.6 ps / +5.6 ps | R31 and R33 sign-off |
+| Own checks and hand-off, ECO top | pass | all pass, view arcs within 0.144 ps, 10 of 10 targeted mutants caught | R31, `make eco-checks` at fc2ea18; R33, `make signoff` (0eb219b) |
 
 ## RTL freeze
 
@@ -195,12 +193,13 @@ Closed:
 * Own checks, each seen to fail on a bad input (`make own-checks-bad`,
   20 cases, two of them for `scripts/gds_digest.py` and two for
   `scripts/stamp_check.py`, and the bad targets of the scan, latency,
-  mutant and CI checks), pass on R27: scan shift and capture simulation through every
-  chain, uncontended latency (12 cycles), SLVT share (14.9% and 9.0%),
-  clock report (partitions +3.0 to +11.2 ps at SS and +3.0 to +18.1 ps
-  at FF from the strip's registers, against 30 ps), flat timing (+10 ps
-  setup, +5 ps hold), IR at 1.25 times the peak-window power (worst
-  1.742% on VSS at u_part1, against 3%) and the four-state reset check.
+  mutant and CI checks), pass on R27 and on R33's equal rebuild: scan
+  shift and capture simulation through every chain, uncontended latency
+  (12 cycles), SLVT share (14.9% and 9.0%), clock report (partitions
+  +3.0 to +11.2 ps at SS and +3.0 to +18.1 ps at FF from the strip's
+  registers, against 30 ps), flat timing (+10 ps setup, +5 ps hold), IR
+  at 1.25 times the peak-window power (worst 1.742% on VSS at u_part1,
+  against 3%) and the four-state reset check.
 * `make handoff` writes the GDS, LEF, Liberty and its early twin per
   corner, netlist, SPEF, mode SDCs and pin order of both levels into
   `build/handoff`, and passes every check on R18 and R22: the delivered
@@ -213,29 +212,29 @@ Closed:
   patches, patched bench and synthesis, the ECO script with every
   unchanged net held, its sign-off with SIGNOFF PASS and its own checks
   (section below).
+* Release 1.3 (commit 0eb219b, record `runs/release_1_3.rst`): the
+  clean-checkout `make signoff` of R33 rebuilt both released levels
+  equal to release 1.2 and the ECO top equal to R31's, and passed every
+  step of both released levels and of the ECO; `signoff run --release`
+  gave SIGNOFF PASS on `swl_part`, `swl_top` and `swl_top_ovfl` in the
+  clone. The first release run of release 1.3 (R32, on 88f4197) found a
+  stale stamp of the top's tree stage, which made the ECO's make begin
+  to build the top's tree again (record R32, mended in 0eb219b); in R33
+  the ECO's steps rebuilt nothing of the top.
+* `make stamp-check` (commit e4697a0) compares each stage stamp of a
+  built tree with the one that a fresh make computes, and its bad case
+  rebuilds R32's fault in a small make file. On R33's clone after the
+  run, `scripts/stamp_check.py` found the 19 stamps of both levels equal
+  (20 with the ECO stage's). It is not a step of `make signoff`, since
+  it came after the release commit, and CI, which takes the partition
+  only, does not run it on a build.
 
 Open, each with its figures in the run records:
 
-* Release 1.3 (revision 2, OVFL register and ID 0x53574C02): the ECO is
-  signed off and its own checks pass on a copy of R27's top (R31), and
-  `make signoff` now builds and judges it. The release run R32 on commit
-  88f4197 built both levels equal to R29, its released steps all passed,
-  and `signoff run --release` gave SIGNOFF PASS on both levels (28 and
-  29 groups). Its ECO branch was stopped: the top's clock-tree stamp,
-  made when `make signoff` started, lacked the partition's latency
-  reports, and the ECO's own make, which found them, began to build the
-  top's tree again beside the released sign-off steps (record R32,
-  mended in commit 0eb219b). A clean-checkout `make signoff` of a
-  release commit with the ECO, and `signoff run --release` on the ECO,
-  are not done. On R32's machine a whole `make signoff` takes longer
-  than seven hours.
-* `make stamp-check` (commit e4697a0) compares each stage stamp
-  of a built tree with the one that a fresh make computes, and its bad
-  case rebuilds R32's fault in a small make file. It is not a step of
-  `make signoff`, and CI, which takes the partition only, does not run
-  it on a build. `scripts/stamp_check.py top` in R32's clone, after the
-  ECO's make had rewritten the tree's stamp, found all 19 stamps of
-  both levels equal.
+* The ECO stage's two attempts follow from the router's result on three
+  threads; at another thread count the first attempt may name other
+  held nets, or none. The integration notes of revision 2 give the ECO
+  top's figures from R31, which R33 repeated.
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on the `core_rst_n` paths into the AXI registers, whose hold buffers
   the mode stage inserts after the setup repair at global route. Three
@@ -272,6 +271,42 @@ Open, each with its figures in the run records:
 * The repair at global route on the corrected estimate took 58 minutes
   on R27 against 17 on R18, and stopped at +4.1 ps of its 15 ps margin.
 
+## Release 1.3
+
+Release 1.3 is commit 0eb219b: release 1.2's levels unchanged, and
+revision 2 of the top as an ECO on release 1.2's routed top (section
+below). The release run R33 cloned it empty, linked `build/` to an
+empty cache folder, and ran `make signoff` with no arguments on a
+machine of the project's kind (AMD EPYC, 15 cores). It was made in two
+parts: the session that ran it ended at 18:16 (UTC, 27 December) during
+the top's global route, with the partition built and the top built
+through its clock tree; the only stage left half done had written a
+`.tmp.log` and no result, and a second `make signoff` in the same clone
+ran the top from that stage on and everything after it (18:33 to
+20:57), rebuilding no stage that was complete.
+
+* Both released levels came out equal by checksum to release 1.2 (R29)
+  and the ECO top to R31's trial 29 (final database, DEF, netlist, SDC;
+  GDS and SPEF but for their date stamps).
+* `make signoff` exited 0 with no failed step: SIGNOFF PASS on the
+  partition (28 groups), the top (29) and the ECO top (30, its frozen
+  items, goals and record check among them); every own check of the
+  released top and of the ECO top (four-state reset, scan shift through
+  every chain, 874 and 1996 shifts, 1999 on the ECO top; latency 12
+  cycles; clock report; flat timing, +10 ps and +8 ps setup at SS, +5 ps
+  hold at FF; IR at 1.25 times peak, 1.742% worst; SLVT share 14.9%,
+  9.0% and 9.0%); the ten targeted mutants of the change, all caught;
+  and both hand-offs.
+* `signoff run --release` in the clone gave SIGNOFF PASS on `swl_part`
+  (28 groups), `swl_top` (29) and `swl_top_ovfl` (30). The clone has no
+  copy of the locked limits beside it, so lock had nothing to compare
+  there; `--only lock` in the working checkout, whose `signoff/` folder
+  equals 0eb219b's, passed it for all three.
+
+The release record is `runs/release_1_3.rst`. No new layout picture was
+drawn: the released top equals R27's (`doc/pictures/layout_r27.png`),
+and the ECO top equals R31's (`runs/r31_ovfl.png`).
+
 ## Release 1.2
 
 Release 1.2 is commit 01e710d: the flow with pinned thread counts, the
@@ -296,7 +331,7 @@ and its IR report at 1.25 times peak is excerpted in
 `doc/pictures/ir_at_peak_r27.txt`; the drop maps without a run in their
 name are still release 1.1's.
 
-## Revision 2 as an ECO (signed off, not released)
+## Revision 2 as an ECO (released in 1.3)
 
 A register that shows, bit per partition, whether the partition has
 counted a table overflow since software last cleared it (OVFL at
@@ -367,9 +402,9 @@ commit fc2ea18, the targeted mutants among its steps (record R31).
 
 `make signoff` now runs the ECO beside the released levels' steps:
 `make eco-source eco-synth top-ovfl`, `make eco-signoff` and `make
-eco-checks`, whose log it prints at the end. Release 1.3, its
-clean-checkout `make signoff` and `signoff run --release` on the ECO are
-open.
+eco-checks`, whose log it prints at the end. The release run R33 of
+release 1.3 ran them on a clean checkout, with the figures above
+(section Release 1.3).
 
 ## Release 1.1
 
