@@ -2,9 +2,9 @@
 .. r18_part_strap_buffer.rst : partition with the SRAM clock buffers on straps
 .. ==========================================================================
 
-==========================================================
+===========================================================
 R18: SRAM clock buffers on the straps, and the repair stage
-==========================================================
+===========================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. r19_top_trunk.rst : top with the strip fence and a partition trunk
 .. ==========================================================================
 
-=========================================================
+==========================================================
 R19: top with a strip fence, channel repeaters and a trunk
-=========================================================
+==========================================================
 
 1. Run
 ======

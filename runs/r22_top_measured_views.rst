@@ -2,9 +2,9 @@
 .. r22_top_measured_views.rst : top on partition views with timed outputs
 .. ==========================================================================
 
-=================================================================
+==================================================================
 R22: top on partition views with timed output arcs, with Vt repair
-=================================================================
+==================================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. r26_eco_sizing.rst : sizing after the Vt swaps on the routed partition
 .. ==========================================================================
 
-==================================================
+===================================
 R26: sizing on the routed partition
-==================================================
+===================================
 
 1. Cause
 ========
@@ -148,7 +148,7 @@ Pass 0 also builds and checks every tile when nothing changed: 3.6
 minutes of pin access and 12.6 of routing on four threads.
 
 5. Open
-======
+=======
 
 * The sizing path does not converge today: each round costs a full
   pass over the die and the rounds stop on DRT-1231. After three rounds

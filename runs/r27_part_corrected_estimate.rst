@@ -2,9 +2,9 @@
 .. r27_part_corrected_estimate.rst : clean-checkout build on the corrected estimate
 .. ==========================================================================
 
-==============================================================
+================================================================
 R27: both levels from a clean checkout on the corrected estimate
-==============================================================
+================================================================
 
 1. Run
 ======
