@@ -157,9 +157,9 @@ handoff (ECO top)               PASS: judged files (9, and 14 against the
                                 within 0.144 ps
 ==============================  ==================================================
 
-The ECO's figures are those of R31's trial 29 (the clock report's
-u_part1 at FF reads +15.6 ps against +15.7 ps on the released top, both
-rounded from the same report format; every other figure is equal).
+The ECO's figures are those that record R31 gives for trial 29. In the
+clock report, u_part1 at FF reads +15.6 ps on the ECO top against
++15.7 ps on the released top; the other rows are equal.
 
 The verdict lines of the run's log read as follows (released levels
 first, then the ECO's log, which ``make signoff`` prints at the end).
