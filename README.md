@@ -55,10 +55,12 @@ too. The partition's routed database is 2.0 ps short of setup at SS
 before its repair stage (R27, R29 and R33), against 14.4 ps on R18 and
 an aim of 5 ps. The top's is 15.5 ps short on the `core_rst_n` paths
 into the AXI registers, which misses the aim (three tops have missed or
-met it in different ways, listed below). Release 1.2 and 1.3 were
-rebuilt in new clones on machines of the same kind (AMD EPYC, 15 cores)
-and matched R27 at every stage. A routed database can still differ
-between machines, which is what the margins are kept for.
+met it in different ways, listed below). Release 1.2 was rebuilt in a
+new clone on a machine of the same kind (AMD EPYC, 15 cores) and
+matched R27 at every stage (R29). Release 1.3 was rebuilt the same way
+and matched R29 in every result compared (R33, listed in its release
+record, section 1). A routed database can still differ between
+machines, which is what the margins are kept for.
 
 Every figure names its run, and the run records in `runs/` name the
 commits they used. The figures below come from run R27 (repair stages
