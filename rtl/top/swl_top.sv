@@ -71,6 +71,7 @@ module swl_top
   logic [13:0]      rate;
   logic             rate_write;
   logic [31:0]      epoch;
+  logic             epoch_write;
   logic             rebuild_busy;
   logic             rebuild_both;
   logic             swap_pending;
@@ -220,6 +221,7 @@ module swl_top
     .rate         (rate),
     .rate_write   (rate_write),
     .epoch        (epoch),
+    .epoch_write  (epoch_write),
     .rebuild_busy (rebuild_busy),
     .rebuild_both (rebuild_both),
     .swap_pending (swap_pending),
@@ -504,6 +506,7 @@ module swl_top
     .rate             (rate),
     .rate_write       (rate_write),
     .epoch            (epoch),
+    .epoch_write      (epoch_write),
     .rebuild_busy     (rebuild_busy),
     .rebuild_both     (rebuild_both),
     .swap_pending     (swap_pending),

@@ -30,6 +30,7 @@ module swl_top_control
   output logic [13:0]      rate,
   output logic             rate_write,
   output logic [31:0]      epoch,
+  output logic             epoch_write,
   input  logic             rebuild_busy,
   input  logic             rebuild_both,
   input  logic             swap_pending,
@@ -222,6 +223,8 @@ module swl_top_control
       write_response = RESP_SLVERR;
     end else if (is_seed & run) begin
       write_response = RESP_SLVERR;
+    end else if ((is_seed | is_ctrl) & command_clear) begin
+      write_response = RESP_SLVERR;
     end else if (is_cmd & command_refused) begin
       write_response = RESP_SLVERR;
     end else begin
@@ -253,8 +256,10 @@ module swl_top_control
       delete_key_low  <= '0;
       delete_key_high <= '0;
       rate_write      <= 1'b0;
+      epoch_write     <= 1'b0;
     end else begin
-      rate_write <= write_done & is_rate;
+      rate_write  <= write_done & is_rate;
+      epoch_write <= write_done & is_epoch;
       if (write_done & is_ctrl) begin
         run <= held_data[0];
       end
@@ -558,8 +563,10 @@ module swl_top_control
   // Core ready for the AXI side
   // ==========================================================================
 
+  // Only the core reset and its table sweep hold the AXI side off. A clear
+  // keeps sweep high too, but the register file stays open during it.
   always_ff @(posedge clk) begin
-    core_ready <= reset_pin_n & reset_capture_n & reset_n & !sweep;
+    core_ready <= reset_pin_n & reset_capture_n & reset_n & (command_step != STEP_RESET_SWEEP);
   end
 
 endmodule

@@ -13,6 +13,7 @@ module swl_top_sampler (
   input  logic [13:0] rate,
   input  logic        rate_write,
   input  logic [31:0] epoch,
+  input  logic        epoch_write,
 
   output logic        rebuild_busy,
   output logic        rebuild_both,
@@ -76,12 +77,13 @@ module swl_top_sampler (
   end
 
   // Epoch counter
+  // An EPOCH write restarts the count with the new length.
   assign epoch_tick = epoch_count == 32'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       epoch_count <= EPOCH_RESET - 32'd1;
-    end else if (epoch_tick) begin
+    end else if (epoch_tick | epoch_write) begin
       epoch_count <= epoch - 32'd1;
     end else begin
       epoch_count <= epoch_count - 32'd1;
