@@ -108,7 +108,7 @@ reason = "registers are whole 32-bit words, so the byte offset within a word is 
 # gives a constant output no clock.
 [[crossing]]
 scheme = "static"
-from   = ["u_part*.evt_age"]
+from   = ["u_part*.evt_age[1]", "u_part*.evt_age[2]", "u_part*.evt_age[3]"]
 reason = "a sweep removes at most one entry a cycle, so the partition holds evt_age[3:1] at zero"
 
 # ----------------------------------------------------------------------------
