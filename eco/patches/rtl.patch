@@ -1,6 +1,6 @@
 --- a/rtl/top/swl_top.sv
 +++ b/rtl/top/swl_top.sv
-@@ -519,6 +519,7 @@
+@@ -522,6 +522,7 @@
      .part_gap         (part_gap),
      .part_table_busy  (part_table_busy),
      .count_delete     (count_delete),
@@ -10,7 +10,7 @@
      .event_value      (event_value),
 --- a/rtl/top/swl_top_control.sv
 +++ b/rtl/top/swl_top_control.sv
-@@ -48,6 +48,7 @@
+@@ -49,6 +49,7 @@
    input  logic [3:0]       part_gap,
    input  logic [3:0]       part_table_busy,
    input  logic [3:0]       count_delete,
@@ -18,7 +18,7 @@
  
    output logic [1:0]       read_partition,
    output logic [2:0]       read_event,
-@@ -56,7 +57,7 @@
+@@ -57,7 +58,7 @@
    input  logic [31:0]      result_count
  );
  
@@ -27,7 +27,7 @@
    localparam logic [13:0] RATE_RESET      = 14'd4096;
    localparam logic [31:0] EPOCH_RESET     = 32'd4096;
    localparam logic [5:0]  AGE_LIMIT_RESET = 6'd32;
-@@ -143,6 +144,7 @@
+@@ -144,6 +145,7 @@
    logic       is_epoch;
    logic       is_age_limit;
    logic       is_cmd;
@@ -35,7 +35,7 @@
    logic       is_delete_key_low;
    logic       is_delete_key_high;
    logic       is_seed;
-@@ -161,6 +163,7 @@
+@@ -162,6 +164,7 @@
    assign is_epoch           = held_word == 10'd4;
    assign is_age_limit       = held_word == 10'd5;
    assign is_cmd             = held_word == 10'd6;
@@ -43,7 +43,7 @@
    assign is_delete_key_low  = held_word == 10'd8;
    assign is_delete_key_high = held_word == 10'd9;
    assign is_seed            = (held_word >= 10'd16) & (held_word < 10'd16 + 10'(2 * WAYS));
-@@ -169,7 +172,7 @@
+@@ -170,7 +173,7 @@
    assign is_result_count    = held_word == 10'd97;
  
    assign is_mapped = is_id | is_ctrl | is_status | is_rate | is_epoch | is_age_limit
@@ -52,7 +52,7 @@
                     | is_request_count | is_result_count;
  
    assign is_read_only = is_id | is_status | is_count | is_request_count | is_result_count;
-@@ -276,6 +279,26 @@
+@@ -281,6 +284,26 @@
      end
    end
  
@@ -79,7 +79,7 @@
    // Seeds
    // Each seed half is clocked only when it is written or reset.
    for (genvar w = 0; w < WAYS; w++) begin : g_seed
-@@ -341,6 +364,8 @@
+@@ -346,6 +369,8 @@
        read_word = epoch;
      end else if (is_age_limit) begin
        read_word = {26'd0, age_limit};
