@@ -264,8 +264,8 @@ table.
      - The early branch first planned is not built. The port budgets
        count from the mean clock arrival at the port registers
        (at_mean_arrival), and sign-off's clocks check holds every
-       register on a port path within 5% of the period or 30 ps of that
-       mean, which is 50 ps for core_clk and 100 ps for axi_clk, so the
+       register on a port path within 5% of the period of that mean,
+       which is 50 ps for core_clk and 100 ps for axi_clk, so the
        320 ps and 1070 ps inside the block count from that mean. The
        chip must clock the registers that face these pins one insertion
        delay after the clock pins, as given in the table below this one,

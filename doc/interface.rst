@@ -147,7 +147,9 @@ PART_LATENCY is 4.
 
 lkp_op = 3 is taken as a probe. A delete gives no response. A delete
 presented while another delete is in progress is ignored, and the top
-never sends one. The partition never stalls its input.
+never sends one. A delete, CLEAR or AGE is sent only while no other
+command runs in the partition, and the top never overlaps them. The
+partition never stalls its input.
 
 3.3 Partition configuration
 ---------------------------
@@ -173,10 +175,15 @@ high while any hazard slot or refresh is active, or an insert is being
 decided. Both outputs leave the partition through its output registers.
 
 cfg_busy covers commands only, and every command ends in a bounded time
-under any traffic. The top therefore ends a DELETE when the cfg_busy of
+under any traffic. With a request taken in every cycle, a DELETE ends
+within 2,414 core cycles of its CMD acknowledge, and within 2,414 more
+each time a walk moves the identity before the delete has read it, and
+an AGE ends within 3,566,000 cycles. A stream of first-sight identities
+on the command's macros is the worst traffic. The top therefore ends a DELETE when the cfg_busy of
 its partition has been low for 16 cycles, and an AGE when the cfg_busy of
-every partition has. A CLEAR waits until no request is in flight and the
-cfg_busy and table_busy of every partition have been low for 16 cycles,
+every partition has. A CLEAR waits until every request taken has left the
+partitions (results waiting in the result queue do not hold it back) and
+the cfg_busy and table_busy of every partition have been low for 16 cycles,
 and then loads the seeds and starts the clear. Inside the partition the
 clear also waits until its own table work has ended, and every insert is
 refused (rsp_overflow) while a clear is pending or running.
@@ -230,6 +237,9 @@ Results leave in request order. With res_ready held high, the result of a
 request taken at rising edge n is presented with res_valid high from edge
 n + LATENCY - 1. Counted from the request's cycle at the pins to the
 result's first cycle at the pins, this is LATENCY cycles. LATENCY is 12.
+In general the result of a request taken at edge n is presented from
+edge n + LATENCY - 1 or from the edge of the previous result's transfer,
+whichever is later.
 
 The block accepts one request every cycle for as long as res_ready stays
 high, except for the single cycles described under deletes (section 6.3)
@@ -318,12 +328,14 @@ misses until the identity is inserted again. A LOOKUP of the same
 identity taken while the delete is busy, or taken up to four cycles
 before the DELETE write is acknowledged, may leave it present or absent.
 STATUS.delete_found tells whether the last DELETE removed an entry or
-cancelled an insert, and is cleared when the next DELETE starts.
+cancelled an insert, and is cleared when the next DELETE starts. A DELETE
+uses DKEYLO and DKEYHI as they stand at its CMD write.
 
 6.4 Ageing and refresh
 ----------------------
 
-The AGE command sweeps every row of every partition once. A valid entry
+The AGE command sweeps every row of every partition once, with AGELIM as
+it stands at its CMD write. A valid entry
 whose age is AGE_LIMIT or more is invalidated and counted in evt_age.
 Every other valid entry has its age raised by one, saturating at 63. A
 hit on an entry whose age is not zero resets its age to zero, provided
@@ -356,8 +368,9 @@ bubble and never injects a delete into it.
 ---------
 
 The CLEAR command is accepted only while the run bit is 0. It waits until
-no request is in flight and the cfg_busy and table_busy outputs of every
-partition have been low for 16 cycles (section 3.3), then loads the seed
+every request taken has left the partitions (results waiting in the
+result queue do not hold it back) and the cfg_busy and table_busy outputs
+of every partition have been low for 16 cycles (section 3.3), then loads the seed
 registers into the partitions and invalidates every entry in a sweep of
 256 cycles. The same sweep runs
 after every core reset, with the seeds at their reset values.
@@ -371,7 +384,8 @@ after every core reset, with the seeds at their reset values.
 The slave handles one access at a time. A write is taken when both
 s_axi_awvalid and s_axi_wvalid are high, and a write has priority over a
 read that arrives in the same cycle. Writes need s_axi_wstrb = 4'hF and
-are answered SLVERR otherwise, without effect. Addresses are byte
+are answered SLVERR otherwise, without effect. An unmapped address is
+answered DECERR whatever its strobes. Addresses are byte
 addresses, and bits 1:0 are ignored. The responses are OKAY (0), SLVERR
 (2) for a refused access and DECERR (3) for an unmapped address. A
 refused access changes nothing.
@@ -394,8 +408,9 @@ Address         Name    Type  Reset        Fields
 0x004           CTRL    RW    0            bit 0 run
 0x008           STATUS  RO    see fields   bit 0 sweep, bit 1 command busy,
                                            bit 2 rebuild busy, bit 3 swap
-                                           pending, bit 4 active map,
-                                           bit 5 delete_found
+                                           pending, bit 4 active map
+                                           (0 after a core reset), bit 5
+                                           delete_found
 0x00C           RATE    RW    4096         bits 13:0 admitted buckets
                                            (0 to 8192)
 0x010           EPOCH   RW    4096         bits 31:0 epoch length in
@@ -411,7 +426,8 @@ Address         Name    Type  Reset        Fields
 0x184           RESCNT  RO    0            results delivered
 ==============  ======  ====  ===========  =================================
 
-The event numbers e are 0 hit, 1 miss, 2 insert, 3 refusal, 4 overflow,
+Bits outside the fields read 0 and are ignored by a write, except in the
+checks of RATE and CMD (section 7.3). The event numbers e are 0 hit, 1 miss, 2 insert, 3 refusal, 4 overflow,
 5 age, 6 delete. Counters are 32 bits and wrap, and a CLEAR leaves them
 unchanged. Reads of CMD return 0. Seed addresses of ways at or above
 WAYS, e = 7 and every address not in the table are unmapped. A counter read returns
@@ -432,7 +448,7 @@ CMD of any kind while command busy        SLVERR, nothing starts
 CMD with another value                    SLVERR
 SEEDLO or SEEDHI write with run 1         SLVERR, seed unchanged
 Seed or CTRL write while CLEAR is busy    SLVERR, nothing changes
-RATE write above 8192                     SLVERR
+RATE write of a 32-bit value above 8192   SLVERR
 EPOCH write below 16                      SLVERR
 ========================================  =====================================
 
@@ -456,8 +472,9 @@ map.
 8. Resets
 =========
 
-core_rst_n sampled low at edge r holds req_ready low from edge r+2. A
-request taken at edge r+1 or earlier whose result has not left is dropped
+core_rst_n sampled low at edge r gives req_ready low at edge r+2 and
+after, so the last request that can be taken is at edge r+1. A request
+taken at edge r+1 or earlier whose result has not left is dropped
 without a result. A core reset alone returns every core register and
 counter to its reset value, clears the run bit, drops every request and
 result in flight, invalidates the table in a sweep of 256 cycles after the

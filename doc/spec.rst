@@ -354,10 +354,26 @@ at all, a delete included, because a delete reads the same macros as a
 lookup of its key. The top therefore marks gap bubbles and never injects
 a delete into one.
 
-Under the worst traffic, a single identity sent every cycle, each table
-access to that identity's banks waits for its own bubble. In that case
-the delete run measured 108 cycles for a delete and 62,040 cycles for an
-age sweep (commit 1f77dab), against 3,180 cycles for a sweep at rest.
+With a single identity sent every cycle, each table access to that
+identity's banks waits for its own bubble. In that case the delete run
+measured 108 cycles for a delete and 62,040 cycles for an age sweep
+(commit 1f77dab), against 3,180 cycles for a sweep at rest.
+
+A stream of first-sight identities on the same banks is the worst
+traffic. Every lookup then misses and starts an insert, and the arbiter
+serves each of the eight hazard slots and the refresh ahead of the
+delete or the sweep, each slot with up to two bubbles (its read and its
+write-back). One bubble interval T is at most 80 cycles (64 of waiting,
+about 10 from the pulse to the free cycle, and up to 6 of the 16-cycle
+spacing), measured at 73 to 74. A delete's claim read then waits up to
+19 T and its write up to 10 T, so a DELETE ends within 94 + 29 T =
+2,414 cycles of its CMD acknowledge for each search, and a search is
+repeated only when a walk moves the identity before the delete reads
+it. An age sweep reads 1,536 words per partition, each within 29 T + 1
+cycles, which bounds an AGE by 3,566,000 cycles. Record R39
+measured at most 1,457 cycles for a DELETE and 323,659 for an AGE under
+that traffic. With res_ready held low, no lookup reaches the macros,
+and the commands take their times at rest (about 30 and 3,100 cycles).
 
 2.4 Latency
 -----------
@@ -787,7 +803,8 @@ section 6 describes.
 
 The budgets at the pins count from the mean clock arrival at the
 registers (at_mean_arrival in the SDC), and sign-off holds the registers
-on port paths within 30 ps of that mean. The request, result and
+on port paths within 5% of the period of that mean (50 ps on core_clk,
+100 ps on axi_clk). The request, result and
 req_ready registers are therefore on the balanced tree with the rest of
 the strip, and an early branch for them, which an earlier plan called
 for, is not built, because its registers would fall outside that window.
