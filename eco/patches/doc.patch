@@ -1,14 +1,12 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -379,18 +379,22 @@
+@@ -393,18 +393,20 @@
  Each access is passed to the core clock by a four-phase request and
  acknowledge pair. The core side acknowledges every request within 8 core
  cycles. No address is accepted while the core domain is in reset or in
 -the table sweep that follows a core reset.
-+the table sweep that follows a core reset. A read and a write whose
-+addresses are accepted at the same axi_clk edge reach the register file
-+in the same core cycle, in which the read takes the register's value and
-+the write takes effect.
++the table sweep that follows a core reset. The slave never accepts a
++read and a write at the same edge.
  
  7.2 Register map
  ----------------
@@ -26,7 +24,7 @@
  0x004           CTRL    RW    0            bit 0 run
  0x008           STATUS  RO    see fields   bit 0 sweep, bit 1 command busy,
                                             bit 2 rebuild busy, bit 3 swap
-@@ -402,6 +406,7 @@
+@@ -417,6 +419,7 @@
                                             core cycles (minimum 16)
  0x014           AGELIM  RW    32           bits 5:0 age limit
  0x018           CMD     WO    none         1 CLEAR, 2 AGE, 3 DELETE
@@ -34,7 +32,7 @@
  0x020           DKEYLO  RW    0            delete key bits 31:0
  0x024           DKEYHI  RW    0            delete key bits 55:32 in 23:0
  0x040 + 8w      SEEDLO  RW    S[w] 31:0    seed of way w, bits 31:0
-@@ -418,6 +423,11 @@
+@@ -434,6 +437,11 @@
  the count at one cycle between the read's request and its acknowledge,
  so a read during increments returns any value in that range.
  
@@ -46,7 +44,7 @@
  7.3 Commands and errors
  -----------------------
  
-@@ -437,7 +447,8 @@
+@@ -453,7 +461,8 @@
  ========================================  =====================================
  
  A command sets STATUS.command_busy from its acknowledge until it ends.
@@ -56,7 +54,7 @@
  
  7.4 Sampling rate and epochs
  ----------------------------
-@@ -473,6 +484,9 @@
+@@ -490,6 +499,9 @@
  raises a new request, so the first access after the reset is handled
  normally.
  
@@ -149,7 +147,7 @@
  2.2 Table partition
  -------------------
  
-@@ -1076,7 +1095,8 @@
+@@ -1109,7 +1128,8 @@
         pending swap, the admit bit of every bucket after the swap
     * - axi
       - Register access, every error of the interface specification's
@@ -159,7 +157,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1928,3 +1948,220 @@
+@@ -1961,3 +1981,220 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
