@@ -8,6 +8,7 @@ PART_PLACE_ODB := $(BUILD)/part/results/3_3_place_gp.odb
 
 .PHONY: scan-shift-sim scan-shift-sim-part scan-shift-sim-top \
         scan-shift-sim-placed scan-shift-sim-bad latency-check latency-check-bad \
+        control-tests control-tests-bad \
         bench-runs mutant-tests mutant-tests-bad mutant-survivors mutant-survivors-bad \
         mutant-proofs mutant-proof-12-direct mutant-proof-12-engine mutant-proof-15-pointer \
         mutant-proof-15-wait mutant-proof-bad
@@ -68,6 +69,31 @@ latency-check-bad: latency-check
 	if LATENCY_DIR=$(BUILD)/tb/latency_bad bash scripts/latency_check.sh --limit $$((measured - 1)) \
 	  > /dev/null 2>&1; then exit 1; fi; \
 	grep -q "^LATENCY FAIL: latency $$measured cycles" $(BUILD)/tb/latency_bad/latency.log
+
+# ----------------------------------------------------------------------------
+# Register-interface runs on the RTL
+# ----------------------------------------------------------------------------
+CONTROL_TESTS := scripts/control_tests.sh
+CONTROL_DIR   := $(BUILD)/tb/control
+CONTROL_OLD   := caef6b4
+
+control-tests:
+	$(CONTROL_TESTS) --threads $(SIM_THREADS) --out $(CONTROL_DIR)/design
+
+# The RTL before the CLEAR and EPOCH mends must fail both runs, each for its
+# own reason
+control-tests-bad:
+	rm -rf $(CONTROL_DIR)/old && mkdir -p $(CONTROL_DIR)/old
+	for file in $$(git ls-tree -r --name-only $(CONTROL_OLD) rtl); do \
+	  mkdir -p $(CONTROL_DIR)/old/$$(dirname $$file) && \
+	  git show $(CONTROL_OLD):$$file > $(CONTROL_DIR)/old/$$file || exit 1; \
+	done
+	if $(CONTROL_TESTS) --threads $(SIM_THREADS) --rtl $(CONTROL_DIR)/old/rtl \
+	  --out $(CONTROL_DIR)/old > $(CONTROL_DIR)/old.log; then exit 1; fi
+	grep -qx "FAIL clear_access" $(CONTROL_DIR)/old.log
+	grep -qx "FAIL epoch_restart" $(CONTROL_DIR)/old.log
+	grep -q "ERROR .* STATUS read during the CLEAR took" $(CONTROL_DIR)/old/clear_access.log
+	grep -q "ERROR .* map swap seen .* limit" $(CONTROL_DIR)/old/epoch_restart.log
 
 # ----------------------------------------------------------------------------
 # Bench and partition mutants on the RTL

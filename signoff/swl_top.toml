@@ -16,6 +16,15 @@ odb   = "build/top/eco/results/6_final.odb"
 gds   = "build/top/eco/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Benches beside the locked one
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "swl_control_tb"
+files    = ["tb/control_tb.sv"]
+plusargs = ["+test=clear_access", "+test=epoch_restart"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
