@@ -75,19 +75,17 @@ latency-check-bad: latency-check
 # ----------------------------------------------------------------------------
 CONTROL_TESTS := scripts/control_tests.sh
 CONTROL_DIR   := $(BUILD)/tb/control
-CONTROL_OLD   := caef6b4
+CONTROL_OLD   := tests/cases/control/defects.patch
 
 control-tests:
 	$(CONTROL_TESTS) --threads $(SIM_THREADS) --out $(CONTROL_DIR)/design
 
-# The RTL before the CLEAR and EPOCH mends must fail both runs, each for its
-# own reason
+# The RTL before the CLEAR and EPOCH mends (the reverse of commit 230d2e0,
+# applied to a copy) must fail both runs, each for its own reason
 control-tests-bad:
-	rm -rf $(CONTROL_DIR)/old && mkdir -p $(CONTROL_DIR)/old
-	for file in $$(git ls-tree -r --name-only $(CONTROL_OLD) rtl); do \
-	  mkdir -p $(CONTROL_DIR)/old/$$(dirname $$file) && \
-	  git show $(CONTROL_OLD):$$file > $(CONTROL_DIR)/old/$$file || exit 1; \
-	done
+	rm -rf $(CONTROL_DIR)/old && mkdir -p $(CONTROL_DIR)/old && cp -r rtl $(CONTROL_DIR)/old/
+	patch -d $(CONTROL_DIR)/old -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch \
+	  --reject-file=- < $(CONTROL_OLD)
 	if $(CONTROL_TESTS) --threads $(SIM_THREADS) --rtl $(CONTROL_DIR)/old/rtl \
 	  --out $(CONTROL_DIR)/old > $(CONTROL_DIR)/old.log; then exit 1; fi
 	grep -qx "FAIL clear_access" $(CONTROL_DIR)/old.log

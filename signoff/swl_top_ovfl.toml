@@ -45,6 +45,15 @@ min    = 47
 max    = 61
 
 # ----------------------------------------------------------------------------
+# Benches beside the locked one
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "swl_control_tb"
+files    = ["tb/control_tb.sv"]
+plusargs = ["+test=clear_access", "+test=epoch_restart"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -537,7 +537,7 @@ module. `make model` also needs Debian's `rumur`.
 | `make mutant-tests`, `make mutant-proofs`, `make mutant-survivors` | Tests and proofs for the partition's mutants, and every run on the three that pass the bench, with their bad cases |
 | `make mutant-proof-15-pointer`, `make mutant-proof-15-wait`, `make mutant-proof-12-engine` | The arbiter's pointer rules (proved, mutant 15 fails), mutant 15's wait beyond 240 cycles, and mutant 12's direct miter on pdr |
 | `make scan-shift-sim`, `make latency-check` | Scan shift and capture through every chain of the final netlists, with the scan_en assertion; uncontended latency |
-| `make control-tests`, `make control-tests-bad` | The register bench's CLEAR and epoch runs on the RTL, and on the RTL of caef6b4 before their mends, where both must fail |
+| `make control-tests`, `make control-tests-bad` | The register bench's CLEAR and epoch runs on the RTL, and on a copy with the mends of commit 230d2e0 reversed, where both must fail |
 | `make clock-report`, `make flat-timing`, `make ir-at-peak` | Own checks on the final layouts and sign-off results |
 | `make own-checks-bad` | Each own check on its bad input, which must fail |
 | `make top-ir-trial` | Grid-only IR trial of the top floorplan |
