@@ -464,7 +464,12 @@ swap is pending cancels both and starts the rebuild again, so only the
 completion of the rebuild for the latest RATE arms the swap. The armed
 swap takes place at the next epoch tick. Epoch ticks come every EPOCH
 core cycles, counted from the end of the core reset. An EPOCH write
-restarts the count. A rebuild that completes in the cycle of a tick arms
+restarts the count. With core_rst_n first sampled high at core_clk edge
+r, the first tick is at edge r + 4097 (EPOCH at its reset value). A RATE
+or EPOCH write whose address and data are taken at the axi_clk edge e
+acts at core_clk edge e + 3, where the rebuild's first cycle begins or
+the count restarts, so the next tick after an EPOCH write is at edge
+e + 3 + EPOCH. A rebuild that completes in the cycle of a tick arms
 the swap for the following tick. A request whose map
 read falls before the swap uses the old map, and one after it the new
 map.
