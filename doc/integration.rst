@@ -35,6 +35,14 @@ checksum. Sign-off passes both. Section 9 lists what is still open.
    drawn outside the die in the colour of the unit behind them (request
    blue, result red, AXI purple, scan grey, clocks and resets black).
 
+The main branch mends two register-interface defects of the top (a
+CLEAR held the AXI slave off, and an EPOCH write did not restart the
+epoch count) and lays both levels out again in run R40, which sign-off
+passes at both levels (top setup +6.5 ps at SS, hold +2.2 ps at FF,
+core_clk insertion delay 554.5 ps at SS, 416.3 ps at TT and 338.7 ps at
+FF). The other figures of these notes are release 1.2's (R27) and have
+not been measured again on R40.
+
 2. Clocks
 =========
 
@@ -159,7 +167,8 @@ A start from reset therefore takes these steps:
 3. With the run bit at 0, write RATE, EPOCH and AGELIM. Seeds other
    than the reset values are written next and loaded into the
    partitions by a CLEAR, which must end (STATUS command busy at 0)
-   before the run bit is set.
+   before the run bit is set. A CTRL or seed write while the CLEAR runs
+   is answered SLVERR and changes nothing.
 4. Set the run bit in CTRL. req_ready then rises.
 
 5. Supply and power grid

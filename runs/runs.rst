@@ -68,6 +68,8 @@ R36   both        3       GR vs routed  \-     \-        \-         \-        \-
 R37   swl_top     3       mode stage    -11.2  -0.074    +3.6       \-        \-   R27 read from R33, SDC order
 R38   swl_part    3       routed, Vt    +10.5  0.0       +6.7       0         0    trial P5, 37,632 placed
 R38   swl_top     3       routed, Vt    +17.2  0.0       +4.8       0         0    trial tC on R27 views, 23,386
+R40   swl_part    3       routed, Vt    +10.5  0.0       +6.4       0         0    37,632 placed
+R40   swl_top     3       routed, Vt    +6.5   0.0       +2.2       0         0    23,387 placed
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -96,3 +98,7 @@ estimate loses against the extraction at FF. R37 traced the top's
 mode stage on the same databases, and R38 holds the recovery trials of
 both levels (p1 to P5 and t1 to tD); its rows give trial P5 of the
 partition and trial tC of the top, built on R27's partition views.
+R39 built nothing: it measured the DELETE and AGE times under request
+traffic on the RTL (record r39_command_times.rst). R40 laid out both
+levels with the register mends of the top (record
+r40_register_mends.rst); its figures are sign-off's.

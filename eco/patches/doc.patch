@@ -54,7 +54,7 @@
  
  7.4 Sampling rate and epochs
  ----------------------------
-@@ -490,6 +499,9 @@
+@@ -495,6 +504,9 @@
  raises a new request, so the first access after the reset is handled
  normally.
  
@@ -76,7 +76,7 @@
  
  .. figure:: pictures/layout_r27.png
     :width: 100%
-@@ -445,3 +448,42 @@
+@@ -454,3 +457,42 @@
  Hold margin of the top       +5.7 ps at FF in sign-off, +5 ps in flat timing; the top's  R27
                               sign-off reads the partition's late view at every corner
  ===========================  ==========================================================  =========

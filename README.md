@@ -41,13 +41,14 @@ released top and of the ECO top and both hand-offs, and exited 0.
 `signoff run --release` gave SIGNOFF PASS on all three configurations
 in that clone (record `runs/release_1_3.rst`).
 
-The main branch after 0eb219b holds the work toward release 1.4, power
-and cell recovery at equal timing, which is not released. Its flow
-differs from release 1.3's at both levels (section Recovery toward
-release 1.4), so `make signoff` on it builds new levels, and no build
-of the whole of it has been signed off yet. The testbench and its
-vectors are locked and equal to their locked copies (`signoff lock`
-passes).
+Release 1.3 carries two defects of the top's register interface: a
+CLEAR holds the AXI slave off for its whole length, and an EPOCH write
+does not restart the epoch count. The main branch mends both in the
+top's RTL (section Register mends on the main branch) and lays both
+levels out again on the recovery flow of section Recovery toward
+release 1.4, in run R40. The main branch is not released. The testbench
+and its vectors are locked and equal to their locked copies (`signoff
+lock` passes).
 
 Release 1.2 (commit 01e710d) stays buildable and signed off: release
 1.3's commit rebuilds it unchanged, and at that commit `make top` and
@@ -113,6 +114,55 @@ table.
 | ECO: cells added | 47 to 61 (specification's estimate) | 49 | R31 and R33 sign-off (goals) |
 | Setup at SS / hold at FF, ECO top | >= 0 | +7.6 ps / +5.6 ps | R31 and R33 sign-off |
 | Own checks and hand-off, ECO top | pass | all pass, view arcs within 0.144 ps, 10 of 10 targeted mutants caught | R31, `make eco-checks` at fc2ea18; R33, `make signoff` (0eb219b) |
+
+## Register mends on the main branch (run R40)
+
+Two defects of the top's register interface are mended in the RTL of
+commit 230d2e0 (record R40):
+
+* The AXI slave took no address while a CLEAR ran, because the core
+  side's ready flag followed the sweep bit, which a CLEAR also sets. A
+  STATUS read could never see the sweep bit set, and CTRL and seed writes
+  were deferred to the CLEAR's end and answered OKAY. The flag now
+  follows the core reset and its table sweep alone, and seed and CTRL
+  writes while a CLEAR is busy are answered SLVERR and change nothing
+  (interface specification, sections 7.1 and 7.3).
+* An EPOCH write did not restart the epoch count, so a new length took
+  effect only once the old epoch had run out. The control unit now gives
+  the sampler a registered EPOCH write strobe, and the count restarts at
+  every accepted EPOCH write (section 7.4).
+
+`tb/control_tb.sv` tests both beside the locked bench (`make
+control-tests`), and both of its runs fail on a copy of the RTL with the
+mends reversed (`make control-tests-bad`). Sign-off's coverage and
+mutant checks run it as an extra bench of both top configurations. The
+locked bench passes unchanged.
+
+Both levels were laid out again from the main branch in run R40 (RTL
+of 230d2e0, flow unchanged since caef6b4, tree of commit 0d05489):
+the partition on eight threads and the top on six, on the recovery flow
+below. Sign-off (`signoff run --record`, at commit 0d05489's tree with
+the configurations of b20cfb9) gave SIGNOFF PASS on both levels, as
+given in the following table (record R40). The partition equals trial
+P5 of record R38.
+
+| Figure | Partition, R40 | Top, R40 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups (crossings 7 of 7 with the narrowed evt_age entry) |
+| Setup at SS / hold at FF | +10.5 / +6.4 ps | +6.5 / +2.2 ps |
+| Routed setup before the repair stage | -2.6 ps, 13 Vt swaps | -5.6 ps, 11 Vt swaps |
+| Placed cells (synthesized) | 37,632 (30,882) | 23,387 (16,584) |
+| Logic power (partition) or own power (top) | 13.05 mW | 7.246 mW |
+| Static IR | 0.36% | 0.97% |
+| core_clk insertion delay, SS / TT / FF | 251.6 / 189.3 / 154.8 ps | 554.5 / 416.3 / 338.7 ps |
+
+The own checks stamp-check, four-state reset, scan shift through every
+chain, latency, SLVT share, clock report and flat timing passed on R40.
+Not run on R40: `make ir-at-peak`, `make handoff`, `make picture` (the
+picture above is still R27's), the OVFL ECO of revision 2 and its
+sign-off and checks, and a clean-checkout `make signoff`. The top's
+hold of +2.2 ps and setup of +6.5 ps pass sign-off but fall short of
+the +5 and +10 ps that release 1.3 kept.
 
 ## Recovery toward release 1.4
 
@@ -352,8 +402,8 @@ Open, each with its figures in the run records:
   900 s.
 * Refusal rate at the peak load, 47 of about 686 first-sight keys
   (review case C1); no goal bounds it.
-* The partitions' constant evt_age bits are listed as a static crossing,
-  which sign-off takes on the reason alone.
+* The partitions' constant evt_age bits 1 to 3 are listed as a static
+  crossing, which sign-off takes on the reason alone.
 * The repair at global route on the corrected estimate took 58 minutes
   on R27 against 17 on R18, and stopped at +4.1 ps of its 15 ps margin.
 
