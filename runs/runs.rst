@@ -68,6 +68,7 @@ R36   both        3       GR vs routed  \-     \-        \-         \-        \-
 R37   swl_top     3       mode stage    -11.2  -0.074    +3.6       \-        \-   R27 read from R33, SDC order
 R38   swl_part    3       routed, Vt    +10.5  0.0       +6.7       0         0    trial P5, 37,632 placed
 R38   swl_top     3       routed, Vt    +17.2  0.0       +4.8       0         0    trial tC on R27 views, 23,386
+R39   swl_top     3       RTL sim       \-     \-        \-         \-        \-   command times, no layout
 R40   swl_part    3       routed, Vt    +10.5  0.0       +6.4       0         0    37,632 placed
 R40   swl_top     3       routed, Vt    +6.5   0.0       +2.2       0         0    23,387 placed
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================

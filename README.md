@@ -406,6 +406,19 @@ Open, each with its figures in the run records:
   crossing, which sign-off takes on the reason alone.
 * The repair at global route on the corrected estimate took 58 minutes
   on R27 against 17 on R18, and stopped at +4.1 ps of its 15 ps margin.
+* The main branch's build R40 (section Register mends on the main
+  branch) is signed off at both levels, but the OVFL ECO of revision 2
+  has not been applied to its top, so `swl_top_ovfl` is not signed off
+  on it and its rows in `runs/signoff.csv` are still R31's. `make
+  ir-at-peak`, `make handoff` and `make picture` were not run on R40.
+  Its top keeps +6.5 ps of setup and +2.2 ps of hold, below release
+  1.3's margins, and routed 5.6 ps short before its repair stage.
+* A DELETE's time is bounded for each search, and the RTL sets no limit
+  on how often a walk makes it search again (record R39). The bounds of
+  R39 are derived from the RTL, not proved.
+* Top mutant 106 (the lost reset of the control unit's quiet counter)
+  survives sign-off's draw; by reasoning, not proof, no run can tell it
+  from the design (record R40).
 
 ## Release 1.3
 
