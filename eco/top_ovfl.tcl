@@ -658,13 +658,49 @@ foreach inst $new_cells {
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# Each flag hangs on the core_clk leaf whose driver is nearest to it.
+# Each flag hangs on the core_clk leaf whose driver is nearest to it,
+# among the leaves that core_clk reaches through buffers and inverters
+# alone. A leaf behind a clock gate (the event counters' gates) clocks
+# its registers only while its gate is enabled, so a flag on it would
+# miss its sets and clears.
+
+# ungated NET: 1 if the clock path from the core_clk port to NET passes
+# no clock gate, 0 if it passes one or cannot be traced to the port
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 0 }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} { return 0 }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
 set leaves [dict create]
+set gated_leaves 0
 foreach cell [all_registers -clock core_clk -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst findITerm SI] eq "NULL"} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {![ungated $net]} {
+    incr gated_leaves
+    dict set leaves [$net getName] {}
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set leaves [$net getName] [list $net [$iterm getInst]]
@@ -677,6 +713,13 @@ proc distance {first second} {
   lassign [centre_of [list $second]] x2 y2
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
+
+set leaves [dict filter $leaves value ?*]
+if {[dict size $leaves] == 0} {
+  utl::error FLW 1068 "ovfl: no core_clk leaf without a clock gate found"
+}
+utl::info FLW 1069 "ovfl: [dict size $leaves] core_clk leaves without a clock gate,\
+  $gated_leaves behind a gate left out"
 
 set flag_leaves {}
 foreach flag $flags {
