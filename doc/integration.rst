@@ -19,29 +19,21 @@ table partition ``swl_part`` east of the strip. The ports, registers and
 the behaviour seen at the ports are defined in the Ishim-SWL interface
 specification.
 
-Every figure below names the run that gave it. The databases of
-release 1.2 are those of run R27, for the partition and for the top,
-each after its repair on the routed database (commit accdc6a for the
-repair stages and sign-off), and the top is routed on the partition's
-views of the same run. The release run R29 rebuilt them equal by
-checksum. Sign-off passes both. Section 9 lists what is still open.
+Every figure below names the run that gave it. The databases are those
+of run R40, for the partition and for the top, each after its repair on
+the routed database (RTL of commit 230d2e0, repair stages and sign-off
+on the tree of commit 0d05489), and the top is routed on the
+partition's views of the same run. Sign-off passes both. Section 9
+lists what is still open.
 
-.. figure:: pictures/layout_r27.png
+.. figure:: pictures/layout_r40.png
    :width: 100%
 
-   Routed top of run R27, with the routed partition of the same run
+   Routed top of run R40, with the routed partition of the same run
    placed at each of u_part0 to u_part3. Standard cells are coloured by
    the unit of the registers that they connect to, and the ports are
    drawn outside the die in the colour of the unit behind them (request
    blue, result red, AXI purple, scan grey, clocks and resets black).
-
-The main branch mends two register-interface defects of the top (a
-CLEAR held the AXI slave off, and an EPOCH write did not restart the
-epoch count) and lays both levels out again in run R40, which sign-off
-passes at both levels (top setup +6.5 ps at SS, hold +2.2 ps at FF,
-core_clk insertion delay 554.5 ps at SS, 416.3 ps at TT and 338.7 ps at
-FF). The other figures of these notes are release 1.2's (R27) and have
-not been measured again on R40.
 
 2. Clocks
 =========
@@ -76,20 +68,20 @@ chip's registers that launch into the block's inputs and capture its
 outputs must therefore see their clock edge at the same time as the
 block's port registers, that is one insertion delay after the block's
 clock pin, or the difference must be taken off the budgets. The
-insertion delays of run R27, from the clock figures of its sign-off
+insertion delays of run R40, from the clock figures of its sign-off
 run, are given in the following table. Sign-off reads the largest
-distance of one port register from its clock's mean as 13.1 ps in func
-and capture and 26.7 ps in shift.
+distance of one port register from its clock's mean as 9.3 ps in func
+and capture and 13.7 ps in shift.
 
 ==========  ======  ==========  ==============
 Clock       Corner  Mean (ps)   Port registers
 ==========  ======  ==========  ==============
-core_clk    SS      497.4       133
-core_clk    TT      376.1       133
-core_clk    FF      308.3       133
-axi_clk     SS      504.9       86
-axi_clk     TT      380.5       86
-axi_clk     FF      310.9       86
+core_clk    SS      554.5       133
+core_clk    TT      416.3       133
+core_clk    FF      338.7       133
+axi_clk     SS      569.6       86
+axi_clk     TT      429.1       86
+axi_clk     FF      350.2       86
 ==========  ======  ==========  ==============
 
 Sign-off holds the spread to 5% of the period, 50 ps on core_clk and
@@ -231,8 +223,8 @@ during a bucket-map rebuild, from FIGURE peak_start_ns to FIGURE
 peak_end_ns (7468.5 to 8154.5 ns). Sign-off computes the power of each
 level in that window from the activity of the workload on the final
 netlist, at the typical corner and in func mode, and runs static IR on
-the routed database. The block draws 151.6 mW in the window (run R27),
-of which each partition counts with the 34.87 mW of the partition's own
+the routed database. The block draws 147.7 mW in the window (run R40),
+of which each partition counts with the 34.05 mW of the partition's own
 sign-off in the same run. The SRAMs are charged 3.5 mW per 256x64 macro
 and 2.0 mW per 256x32 macro, which are estimates, because the kit's
 SRAMs have a typical-only model. Every power and IR figure below is
@@ -241,29 +233,28 @@ therefore an estimate.
 The limit is a static drop of 3% per rail at 1.25 times the peak power,
 summed over the top (bumps to partition pins) and the partition (pins
 to cells). ``make ir-at-peak`` reports that sum for each partition
-instance and for the top's own cells. Its report on run R27 reads as
+instance and for the top's own cells. Its report on run R40 reads as
 follows.
 
-.. include:: pictures/ir_at_peak_r27.txt
+.. include:: pictures/ir_at_peak_r40.txt
    :literal:
 
 The drop maps below show the drop at 1.25 times the peak power, in bands
 of 0.25% of the supply up to the limit of 3%. Inside each partition the
 map shows the worst drop at the partition's pins in the top's run plus
-the partition's own drop, as the report sums them. The maps have not
-been redrawn for run R27 and show runs R22 and R18.
+the partition's own drop, as the report sums them. Both maps are drawn
+from run R40.
 
 .. figure:: pictures/ir_top.png
    :width: 80%
 
    Drop at 1.25 times the peak power over the whole block, VDD above and
-   VSS below, from the sign-off IR runs of R22 (top) and R18
-   (partition).
+   VSS below, from the sign-off IR runs of R40 (top and partition).
 
 .. figure:: pictures/ir_partition.png
    :width: 80%
 
-   Drop in u_part1, the partition instance with the largest sum (1.738%
+   Drop in u_part1, the partition instance with the largest sum (1.664%
    on VSS), from the same runs.
 
 6. Test
@@ -315,7 +306,7 @@ scan_in[6] to scan_out[6]   u_part3    0, 1
 scan_in[7] to scan_out[7]   u_part3    2, 3
 ==========================  =========  ================
 
-The chains hold 1,325 to 1,741 flops each on run R27, and the project's
+The chains hold 1,325 to 1,741 flops each on run R40, and the project's
 scan shift simulation shifts a pattern through every one of them on the
 final netlists.
 
@@ -329,7 +320,7 @@ rests on.
 =====================  ===============================================================
 View                   Content and basis
 =====================  ===============================================================
-GDS                    Routed top of R27 with the routed partition of the same run
+GDS                    Routed top of R40 with the routed partition of the same run
                        merged at each instance. The SRAM cells are empty, because
                        the kit's SRAMs have only an abstract (LEF) and a typical
                        Liberty, so the chip must supply their layout
@@ -364,15 +355,15 @@ views are written in the same way and also have early twins.
 ``make handoff`` compares every arc of each view and of its twin with
 flat timing of the delivered netlist and SPEF at the same corner, with
 a tolerance of 2 ps: input checks, insertion delays, and clock to
-output at 4, 23.04 and 92.16 fF. On run R27 every arc of both levels
-lies within 0.144 ps at SS, TT and FF. The last two loads are
+output at 4, 23.04 and 92.16 fF. On run R40 every arc of both levels
+lies within 0.155 ps at SS, TT and FF. The last two loads are
 points of the views' own tables, where the check compares two timings
 of the same paths in separate sessions; at 4 fF the view is
 interpolated.
 
 The top's sign-off reads the partition's late view at every corner, so
 the hold of paths out of a partition rests on flat timing of both
-levels, which passes on run R27 (hold +5 ps at FF, setup +10 ps at
+levels, which passes on run R40 (hold +2 ps at FF, setup +7 ps at
 SS). A chip that times the block from its views reads both files of a
 corner, the twin for early paths.
 
@@ -396,7 +387,7 @@ north and south pins west to east. A bus is placed from bit 0 upwards.
 -------
 
 The ports of ``swl_top`` are placed as given in the following table
-(run R27). The south pins are kept to the strip's stretch of the south
+(run R40). The south pins are kept to the strip's stretch of the south
 edge, from x = 1.08 to 74.68 um.
 
 =====  =================  ==================================================  ====  =====  ====================
@@ -420,7 +411,7 @@ South  Scan               scan_en, scan_in, scan_out                          17
 -------------
 
 The partition's pins face the channel below its row. They are inside
-the block and are given for reference in the following table (run R27,
+the block and are given for reference in the following table (run R40,
 in the partition's own coordinates).
 
 =====  ==============  ==================================================  ====  =====  ====================
@@ -448,9 +439,9 @@ Item                         Figure                                             
 ===========================  ==========================================================  =========
 SRAM layout and power        SRAM cells empty in the GDS, SRAM power and timing are      all
                              estimates from a typical-only model
-Bump map                     IR rests on the bump array of section 5.2                   R27
-Refused inserts              47 of about 686 first-sight keys in the peak window, which  R27
+Bump map                     IR rests on the bump array of section 5.2                   R40
+Refused inserts              47 of about 686 first-sight keys in the peak window, which  R40
                              no goal bounds
-Hold margin of the top       +5.7 ps at FF in sign-off, +5 ps in flat timing; the top's  R27
+Hold margin of the top       +2.2 ps at FF in sign-off, +2 ps in flat timing; the top's  R40
                              sign-off reads the partition's late view at every corner
 ===========================  ==========================================================  =========
