@@ -71,6 +71,8 @@ R38   swl_top     3       routed, Vt    +17.2  0.0       +4.8       0         0 
 R39   swl_top     3       RTL sim       \-     \-        \-         \-        \-   command times, no layout
 R40   swl_part    3       routed, Vt    +10.5  0.0       +6.4       0         0    37,632 placed
 R40   swl_top     3       routed, Vt    +6.5   0.0       +2.2       0         0    23,387 placed
+R41   swl_top     3       ECO route     +9.0   0.0       +0.5       0         0    on R40, flags 2, 3 gated: fails
+R41   swl_top     3       ECO route     +9.0   0.0       +0.5       0         0    on R40, 51 added, signed off
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -102,4 +104,9 @@ partition and trial tC of the top, built on R27's partition views.
 R39 built nothing: it measured the DELETE and AGE times under request
 traffic on the RTL (record r39_command_times.rst). R40 laid out both
 levels with the register mends of the top (record
-r40_register_mends.rst); its figures are sign-off's.
+r40_register_mends.rst); its figures are sign-off's. R41 applied revision 2
+to R40's top twice (record r41_ovfl_on_r40.rst): the first run hung
+two flags on clock leaves behind clock gates, which sign-off's
+equivalence check refused, and the second, with the script mended, was
+signed off. Its figures are the ECO stage's own, on the flow's
+constraints, as R31's are.

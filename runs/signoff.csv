@@ -42,15 +42,15 @@ swl_top_ovfl,bench_peak_end_ns,8154.5
 swl_top_ovfl,bench_peak_start_ns,7468.5
 swl_top_ovfl,bench_refused_inserts,47
 swl_top_ovfl,bench_requests_per_cycle,1
-swl_top_ovfl,cell_area_um2,3664.92
+swl_top_ovfl,cell_area_um2,3387.02
 swl_top_ovfl,core_area_um2,90303.4
 swl_top_ovfl,die_area_um2,91686.2
 swl_top_ovfl,excepted_endpoints,0
 swl_top_ovfl,exceptions,2
-swl_top_ovfl,hold_slack_ns,0.005628
+swl_top_ovfl,hold_slack_ns,0.002563
 swl_top_ovfl,period_ns,1
-swl_top_ovfl,power_mw,151.56
-swl_top_ovfl,setup_slack_ns,0.007609
-swl_top_ovfl,synth_cells,16690
-swl_top_ovfl,timed_endpoints,27352
-swl_top_ovfl,wire_length_um,231565
+swl_top_ovfl,power_mw,147.721
+swl_top_ovfl,setup_slack_ns,0.006321
+swl_top_ovfl,synth_cells,16741
+swl_top_ovfl,timed_endpoints,27359
+swl_top_ovfl,wire_length_um,230122

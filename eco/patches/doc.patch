@@ -66,18 +66,19 @@
  stages, and 8 AXI cycles for axi_rst_n. Both may be asserted together.
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -25,6 +25,9 @@
- repair stages and sign-off), and the top is routed on the partition's
- views of the same run. The release run R29 rebuilt them equal by
- checksum. Sign-off passes both. Section 9 lists what is still open.
-+Revision 2 of the block, with the OVFL register and the block
-+identifier 0x53574C02, is an ECO on that top, and section 10 gives what
-+it changes and its own figures.
+@@ -24,7 +24,9 @@
+ the routed database (RTL of commit 230d2e0, repair stages and sign-off
+ on the tree of commit 0d05489), and the top is routed on the
+ partition's views of the same run. Sign-off passes both. Section 9
+-lists what is still open.
++lists what is still open. Revision 2 of the block, with the OVFL
++register and the block identifier 0x53574C02, is an ECO on that top,
++and section 10 gives what it changes and its own figures.
  
- .. figure:: pictures/layout_r27.png
+ .. figure:: pictures/layout_r40.png
     :width: 100%
-@@ -454,3 +457,42 @@
- Hold margin of the top       +5.7 ps at FF in sign-off, +5 ps in flat timing; the top's  R27
+@@ -445,3 +447,40 @@
+ Hold margin of the top       +2.2 ps at FF in sign-off, +2 ps in flat timing; the top's  R40
                               sign-off reads the partition's late view at every corner
  ===========================  ==========================================================  =========
 +
@@ -93,31 +94,29 @@
 +or the CLEAR command leaves it. Software can therefore see in one read
 +which partitions have overflowed since it last cleared them.
 +
-+The change is an ECO on the routed top of release 1.2 (``make
-+top-ovfl``). It adds 49 cells in free sites of the strip and moves no
++The change is an ECO on the routed top of run R40 (``make
++top-ovfl``). It adds 51 cells in free sites of the strip and moves no
 +cell, so the outline, pins, pin order, floorplan, supply grid, budgets
-+and partitions of sections 1 to 8 are those of release 1.2. The four
-+flags hang on existing core_clk leaves, and the new nets are routed on
-+M1 to M7. The figures of the ECO top are given in the
-+following table, from run R31.
++and partitions of sections 1 to 8 are those of run R40. The four flags
++hang on core_clk leaves that no clock gate drives, and the new nets are
++routed on M1 to M7. The figures of the ECO top are given in the
++following table, from run R41.
 +
 +=============================  ==============================================
-+Figure                         ECO top, run R31
++Figure                         ECO top, run R41
 +=============================  ==============================================
-+Setup at SS, sign-off          +7.6 ps (the port budgets count from another
-+                               reference register, section 2.2)
-+Hold at FF, sign-off           +5.6 ps
-+Insertion delay, core_clk      497.4 ps at SS, 308.3 ps at FF, as in
-+                               section 2.2
-+Flat timing, both levels       setup +8 ps at SS, hold +5 ps at FF
-+IR at 1.25 times peak          VDD 1.537% (u_part3), VSS 1.742% (u_part1)
-+Static IR, worst rail          0.99% (VSS)
-+Power in the peak window       151.6 mW at TT
-+Scan chains                    1,325 to 1,744 flops; chain 6 holds the
-+                               four flags (1,740 flops in release 1.2)
++Setup at SS, sign-off          +6.3 ps (+6.5 ps before the ECO, section 1)
++Hold at FF, sign-off           +2.6 ps
++Insertion delay, core_clk      554.8 ps at SS, 338.9 ps at FF (554.5 and 338.7 ps before the ECO, section 2.2)
++Flat timing, both levels       setup +6 ps at SS, hold +3 ps at FF
++IR at 1.25 times peak          VDD 1.485% (u_part3), VSS 1.664% (u_part1)
++Static IR, worst rail          0.97% (VSS)
++Power in the peak window       147.7 mW at TT
++Scan chains                    1,325 to 1,744 flops; chain 4 holds the
++                               four flags (1,740 flops in run R40)
 +Views                          ``make eco-checks`` writes them into
 +                               ``build/handoff_ovfl``; every arc lies within
-+                               0.144 ps of flat timing
++                               0.155 ps of flat timing
 +=============================  ==============================================
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
@@ -157,7 +156,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1961,3 +1981,220 @@
+@@ -1961,3 +1981,228 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
@@ -170,10 +169,10 @@
 +
 +Block revision 2 adds the overflow flags (OVFL at 0x01C) and reads
 +0x53574C02 from ID (interface specification, section 7.2). It is made
-+as an ECO on the routed database of the signed-off top of release 1.2,
-+with no new layout of the top and no change to the partition. The
-+released RTL, bench and documents stay as they are, so that ``make``
-+still rebuilds release 1.2. The revision is held as unified diffs in
++as an ECO on the routed database of the signed-off top that ``make top``
++builds, with no new layout of the top and no change to the partition.
++The RTL, bench and documents of that top stay as they are, so that
++``make`` still rebuilds it. The revision is held as unified diffs in
 +``eco/patches``, which ``make eco-source`` applies without fuzz to a
 +copy of the sources in ``$(BUILD)/eco/src``. The RTL change is given in
 +the following table.
@@ -195,25 +194,26 @@
 +10.2 Size
 +---------
 +
-+The frozen and the patched top were synthesized with the top's
-+synthesis settings (``make eco-synth-frozen`` and ``make eco-synth`` on
-+commit 5074f2f with the patches of this section). The frozen netlist is
-+equal byte for byte to that of run R22. The totals are given in the
-+following table.
++The top without and with the patches was synthesized with the top's
++synthesis settings (``make top`` and ``make eco-synth``, run R41 on the
++RTL of commit 230d2e0). The totals are given in the following table.
 +
 +======================  ========  ========  ==========
-+Figure                  Frozen    Patched   Difference
++Figure                  Without   Patched   Difference
 +======================  ========  ========  ==========
-+Standard cells          16,697    16,690    -7
-+Area (um2)              2,249.8   2,260.4   +10.6
-+Flops (DFFHQNx1, LVT)   3,616     3,620     +4
++Standard cells          16,584    16,741    +157
++Area (um2)              2,250.9   2,267.8   +16.9
++Flops (DFFHQNx1, LVT)   3,617     3,621     +4
 +======================  ========  ========  ==========
 +
 +Synthesis flattens the top and maps it again as a whole, so the count
-+of combinational cells moves by up to 53 of one type between the two
-+netlists, with a net of -11. The logic of the change itself was found by
-+tracing the new flops in the patched netlist, as given in the following
-+table. Every cell of it belongs to ``u_control``.
++of combinational cells moves between the two netlists by more than the
++change itself needs. The logic of the change was found by tracing the
++new flops in the patched netlist of commit 5074f2f (the RTL before the
++register mends of commit 230d2e0, which change no access to OVFL), as
++given in the following table; it was not traced again in the netlist
++of R41. Every cell of it belongs to
++``u_control``.
 +
 +=====================================  ======================================
 +Cells                                  Function
@@ -337,10 +337,14 @@
 +a pin only where such a spot exists (records R30 and R31). The rest of
 +the removed fillers' spans is filled again with fillers of their
 +flavour. The four flags hang on the nearest leaf buffers of the core_clk
-+tree (no new tree cell) and are stitched after the nearest core_clk scan
-+flop. In record R31 that flop is on chain 6, whose top segment grows
-+from 504 to 508 flops and whose length at the pins grows from 1,740 to
-+1,744 flops (the chains' make-up is given in section 8.2). Only the nets
++tree (no new tree cell) among the leaves that core_clk reaches through
++buffers and inverters alone. A leaf behind a clock gate, such as an
++event counter's, is left out, since it clocks its registers only while
++its gate is enabled, and the script fails if no such leaf is found. The
++flags are stitched after the nearest core_clk scan flop. In record R41
++that flop is on chain 4, whose top segment grows from 504 to 508 flops
++and whose length at the pins grows from 1,740 to 1,744 flops (the
++chains' make-up is given in section 8.2). Only the nets
 +whose connections changed are routed again. Every other net is handed to
 +the detailed router as fixed special wiring (``eco/hold_wires.tcl``) and
 +written back from its own routing afterwards, and the script fails if
@@ -352,29 +356,32 @@
 +to three attempts in all. Such a net is the one exception to routing
 +only the changed nets; the record of the run names each one.
 +
-+The figures of the change on the top of release 1.2 (record R31, on a
-+copy of run R27's top, equal to release 1.2's) are given in the
-+following table.
++The figures of the change on the top of run R40 (record R41) are given
++in the following table.
 +
 +======================================  ===================================
-+Figure                                  Run R31, trial 29
++Figure                                  Run R41
 +======================================  ===================================
-+Cells added                             49: 47 of the function, 2 hold
++Cells added                             51: 47 of the function, 4 hold
 +                                        buffers
 +Start cells moved or resized            0
-+Fillers                                 60 removed, 131 narrower put back
-+Nets routed again                       96, on M1 to M7: 94 whose
++Fillers                                 63 removed, 133 narrower put back
++Nets routed again                       98, on M1 to M7: 96 whose
 +                                        connections changed and 2 held
 +                                        nets named by a short in the
 +                                        first attempt
-+Detailed route                          second attempt converged in 4
-+                                        passes, 4.8 min on three threads
-+Setup at SS, whole top (flow's          +10.1 ps before and after
++Detailed route                          second attempt converged in 7
++                                        passes, 9.7 min on three threads
++Setup at SS, whole top (flow's          +8.9 ps before, +9.0 ps after
 +constraints)
-+Hold at FF, whole top                   +4.8 ps before and after
-+Least setup of a new endpoint at SS     +130.2 ps (response_data[3])
-+Least hold of a new endpoint at FF      +33.6 ps (flag 1's scan input)
-+Flags against their leaves' other       within each leaf's spread, or
-+sinks                                   0.1 ps past it (flag 3)
-+Top segment that takes the flags        chain 6's, from 504 to 508 flops
++Hold at FF, whole top                   +0.5 ps before and after
++Least setup of a new endpoint, worst    +225.8 ps (response_data[0])
++corner
++Least hold of a new endpoint, worst     +28.7 ps (flag 2's scan input)
++corner
++Flags against their leaves' other       flags 0 to 2 within each leaf's
++sinks                                   spread, or 0.1 ps before it;
++                                        flag 3 0.9 ps after it at SS
++                                        (570.7 against 568.6 to 569.8 ps)
++Top segment that takes the flags        chain 4's, from 504 to 508 flops
 +======================================  ===================================

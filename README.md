@@ -11,11 +11,11 @@ distributor and merge, AXI4-Lite control at 500 MHz) around four
 instances of one hardened table partition (`swl_part`: three ways of two
 256x64 macros, eight hazard slots, walk, delete, age and clear engines).
 
-![Top floorplan](doc/pictures/layout_r27.png)
+![Top floorplan](doc/pictures/layout_r40.png)
 
-The picture shows the routed top of run R27 (428.22 x 214.11 um) with
-the routed partition of the same run placed at each of its four
-instances; the release runs R29 and R33 rebuilt both equal by checksum.
+The picture shows the routed top of run R40 (428.22 x 214.11 um), the
+main branch's layout, with the routed partition of the same run placed
+at each of its four instances (`make picture` on R40's build).
 The strip along the west edge holds the top's own logic and the two map
 macros.
 The request and result pins are on the west edge, and the AXI, scan,
@@ -44,9 +44,11 @@ in that clone (record `runs/release_1_3.rst`).
 Release 1.3 carries two defects of the top's register interface: a
 CLEAR holds the AXI slave off for its whole length, and an EPOCH write
 does not restart the epoch count. The main branch mends both in the
-top's RTL (section Register mends on the main branch) and lays both
-levels out again on the recovery flow of section Recovery toward
-release 1.4, in run R40. The main branch is not released. The testbench
+top's RTL and lays both levels out again on the recovery flow of
+section Recovery toward release 1.4 (run R40), and applies revision 2
+to the new top as an ECO (run R41). Sign-off gives SIGNOFF PASS on all
+three configurations of the main branch (section Main branch: register
+mends and revision 2). The main branch is not released. The testbench
 and its vectors are locked and equal to their locked copies (`signoff
 lock` passes).
 
@@ -115,7 +117,7 @@ table.
 | Setup at SS / hold at FF, ECO top | >= 0 | +7.6 ps / +5.6 ps | R31 and R33 sign-off |
 | Own checks and hand-off, ECO top | pass | all pass, view arcs within 0.144 ps, 10 of 10 targeted mutants caught | R31, `make eco-checks` at fc2ea18; R33, `make signoff` (0eb219b) |
 
-## Register mends on the main branch (run R40)
+## Main branch: register mends and revision 2 (runs R40 and R41)
 
 Two defects of the top's register interface are mended in the RTL of
 commit 230d2e0 (record R40):
@@ -142,27 +144,37 @@ Both levels were laid out again from the main branch in run R40 (RTL
 of 230d2e0, flow unchanged since caef6b4, tree of commit 0d05489):
 the partition on eight threads and the top on six, on the recovery flow
 below. Sign-off (`signoff run --record`, at commit 0d05489's tree with
-the configurations of b20cfb9) gave SIGNOFF PASS on both levels, as
-given in the following table (record R40). The partition equals trial
-P5 of record R38.
+the configurations of b20cfb9) gave SIGNOFF PASS on both levels (record
+R40). The partition equals trial P5 of record R38. Run R41 applied
+revision 2 to R40's top with `make eco-source eco-synth top-ovfl` and
+signed the ECO top off with `--record` (record R41). Its first run hung
+two of the four flags on clock leaves behind the event counters' clock
+gates, which sign-off's equivalence check refused; the ECO script now
+takes only leaves that no clock gate drives, and the second run passed.
+The figures are given in the following table.
 
-| Figure | Partition, R40 | Top, R40 |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups (crossings 7 of 7 with the narrowed evt_age entry) |
-| Setup at SS / hold at FF | +10.5 / +6.4 ps | +6.5 / +2.2 ps |
-| Routed setup before the repair stage | -2.6 ps, 13 Vt swaps | -5.6 ps, 11 Vt swaps |
-| Placed cells (synthesized) | 37,632 (30,882) | 23,387 (16,584) |
-| Logic power (partition) or own power (top) | 13.05 mW | 7.246 mW |
-| Static IR | 0.36% | 0.97% |
-| core_clk insertion delay, SS / TT / FF | 251.6 / 189.3 / 154.8 ps | 554.5 / 416.3 / 338.7 ps |
+| Figure | Partition, R40 | Top, R40 | ECO top, R41 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups (crossings 7 of 7 with the narrowed evt_age entry) | SIGNOFF PASS, 30 groups (frozen items unchanged, crossings 7 of 7) |
+| Setup at SS / hold at FF | +10.5 / +6.4 ps | +6.5 / +2.2 ps | +6.3 / +2.6 ps |
+| Routed setup before the repair stage | -2.6 ps, 13 Vt swaps | -5.6 ps, 11 Vt swaps | ECO stage +9.0 ps after (flow's constraints) |
+| Placed cells (synthesized) | 37,632 (30,882) | 23,387 (16,584) | 23,438 (16,741); 51 added, 0 moved |
+| Logic power (partition) or own power (top) | 13.05 mW | 7.246 mW | 7.26 mW (cells in the peak window) |
+| Static IR | 0.36% | 0.97% | 0.97% |
+| core_clk insertion delay, SS / TT / FF | 251.6 / 189.3 / 154.8 ps | 554.5 / 416.3 / 338.7 ps | 554.8 / 416.5 / 338.9 ps |
+| SLVT share | 12.5% | 7.6% | 7.6% |
+| Scan chains (scan shift and capture) | | 1,325 to 1,741 flops, pass | 1,325 to 1,744 flops (chain 4 takes the flags), pass |
+| Clock report, partitions against the strip | | -9.6 to +12.2 ps at SS, -5.1 to +25.9 ps at FF (30 ps allowed) | -9.9 to +11.9 ps at SS, -5.3 to +25.8 ps at FF |
+| Flat timing, both levels | | setup +7 ps at SS, hold +2 ps at FF | setup +6 ps at SS, hold +3 ps at FF |
+| IR at 1.25 times peak, per rail (3% allowed) | | VDD 1.485% (u_part3), VSS 1.664% (u_part1) | VDD 1.485% (u_part3), VSS 1.664% (u_part1) |
+| Hand-off view arcs against flat timing (2 ps allowed) | within 0.155 ps (both levels, `make handoff`) | within 0.155 ps | within 0.155 ps (`make eco-checks`) |
 
 The own checks stamp-check, four-state reset, scan shift through every
-chain, latency, SLVT share, clock report and flat timing passed on R40.
-Not run on R40: `make ir-at-peak`, `make handoff`, `make picture` (the
-picture above is still R27's), the OVFL ECO of revision 2 and its
-sign-off and checks, and a clean-checkout `make signoff`. The top's
-hold of +2.2 ps and setup of +6.5 ps pass sign-off but fall short of
-the +5 and +10 ps that release 1.3 kept.
+chain, latency (12 cycles), SLVT share, clock report and flat timing
+passed on R40 at commit 0d05489's tree, and `make ir-at-peak`, `make
+handoff` and `make picture` on the same build at commit 0145305. `make eco-checks` passed every step on R41 (four-state reset, scan shift, latency, 10 of 10 targeted mutants, clock report, flat timing, IR at 1.25 times peak, SLVT share and the hand-off of the ECO top).
+The top's hold of +2.2 ps and setup of +6.5 ps pass sign-off but fall
+short of the +5 and +10 ps that release 1.3 kept.
 
 ## Recovery toward release 1.4
 
@@ -354,6 +366,12 @@ Closed:
   stale stamp of the top's tree stage, which made the ECO's make begin
   to build the top's tree again (record R32, mended in 0eb219b); in R33
   the ECO's steps rebuilt nothing of the top.
+* Register mends of the top (commit 230d2e0, tests in
+  `tb/control_tb.sv`) and both levels laid out again (R40), with
+  revision 2 as an ECO on the new top (R41): SIGNOFF PASS on
+  `swl_part` (28 groups), `swl_top` (29) and `swl_top_ovfl` (30), each
+  with `--record`, and the own checks and hand-offs of section Main
+  branch: register mends and revision 2.
 * `make stamp-check` (commit e4697a0) compares each stage stamp of a
   built tree with the one that a fresh make computes, and its bad case
   rebuilds R32's fault in a small make file. On R33's clone after the
@@ -367,8 +385,9 @@ Open, each with its figures in the run records:
 
 * The ECO stage's two attempts follow from the router's result on three
   threads; at another thread count the first attempt may name other
-  held nets, or none. The integration notes of revision 2 give the ECO
-  top's figures from R31, which R33 repeated.
+  held nets, or none. The integration notes of revision 2 (in the
+  patched copy of `make eco-source`) give the ECO top's figures from
+  R41 on the main branch; release 1.3's are R31's, which R33 repeated.
 * The top of R27 routed 15.5 ps short of setup before its repair stage,
   on request inputs (`req_opcode[4]`) whose hold buffers the mode stage
   inserts after the setup repair at global route (record R37; earlier
@@ -406,13 +425,18 @@ Open, each with its figures in the run records:
   crossing, which sign-off takes on the reason alone.
 * The repair at global route on the corrected estimate took 58 minutes
   on R27 against 17 on R18, and stopped at +4.1 ps of its 15 ps margin.
-* The main branch's build R40 (section Register mends on the main
-  branch) is signed off at both levels, but the OVFL ECO of revision 2
-  has not been applied to its top, so `swl_top_ovfl` is not signed off
-  on it and its rows in `runs/signoff.csv` are still R31's. `make
-  ir-at-peak`, `make handoff` and `make picture` were not run on R40.
-  Its top keeps +6.5 ps of setup and +2.2 ps of hold, below release
-  1.3's margins, and routed 5.6 ps short before its repair stage.
+* The main branch's builds R40 and R41 (section Main branch: register
+  mends and revision 2) are signed off, but the main branch has had no
+  clean-checkout `make signoff` and is not released. A clean clone's
+  `make part` of commit 0145305 did not equal R40's partition (11 Vt
+  swaps against 13, final netlist three lines apart; record R41), so
+  the main branch's rebuild is not shown equal. Its top keeps
+  +6.5 ps of setup and +2.2 ps of hold, below release 1.3's margins, and
+  routed 5.6 ps short before its repair stage; u_part3's registers sit
+  +25.9 ps after the strip's at FF, against the clock report's 30 ps.
+* The ECO stage's flags are placed by their anchors and then hung on
+  the nearest ungated leaf, so a flag can stand far from its leaf's
+  driver (flag 3 of R41: 21.8 um, 0.9 ps after its leaf's other sinks).
 * A DELETE's time is bounded for each search, and the RTL sets no limit
   on how often a walk makes it search again (record R39). The bounds of
   R39 are derived from the RTL, not proved.
@@ -548,6 +572,20 @@ eco-signoff`) passed 31 groups, the record check among them, and the
 hand-off on it passed every check, the judged files of the ECO top
 included. `make eco-checks` as a whole then passed on that run at
 commit fc2ea18, the targeted mutants among its steps (record R31).
+
+On the main branch the same stage runs on R40's top (record R41). Its
+first run there hung flags 2 and 3 on the leaves of two event
+counters' clock gates, which sign-off's equivalence check refused (the
+flags' next states differ from the synthesized netlist), since the
+script took every core_clk register's clock net as a leaf. The script
+now keeps only the leaves that the core_clk port reaches through
+buffers and inverters alone, and fails when none is left (commit
+e470c24). The second run added 51 cells (4 of them hold buffers),
+moved none, routed 98 nets again (2 of them held nets named by M2
+shorts in the first attempt) and took about 49 minutes on three
+threads; its sign-off and checks are in section Main branch: register
+mends and revision 2. Release 1.3's ECO top took numbered leaves of the
+register tree (record R31) and passed the same equivalence check.
 
 `make signoff` now runs the ECO beside the released levels' steps:
 `make eco-source eco-synth top-ovfl`, `make eco-signoff` and `make
