@@ -184,7 +184,9 @@ the start) ran ``make part`` alone, on eight threads as pinned, beside
 this run: its synthesis and floorplan equal R40's byte for byte, its
 global placement differs from R40's in 46 bytes of the database with
 the same wire length at every reported iteration, and its repair stage
-made 11 Vt swaps against R40's 13, so its final netlist differs from
+made 11 Vt swaps against R40's 13 (routed setup +0.7 ps at SS before
+them against R40's -2.6 ps; +10.1 ps at SS and hold +5.4 ps at FF after
+them, on the flow's constraints), so its final netlist differs from
 R40's (three net declarations). It was not signed off, and the top was
 not built on it. A rebuild of the main branch therefore need not equal
 R40, which the margins are kept for. The

@@ -73,6 +73,7 @@ R40   swl_part    3       routed, Vt    +10.5  0.0       +6.4       0         0 
 R40   swl_top     3       routed, Vt    +6.5   0.0       +2.2       0         0    23,387 placed
 R41   swl_top     3       ECO route     +9.0   0.0       +0.5       0         0    on R40, flags 2, 3 gated: fails
 R41   swl_top     3       ECO route     +9.0   0.0       +0.5       0         0    on R40, 51 added, signed off
+R41   swl_part    3       routed, Vt    +10.1  0.0       +5.4       \-        \-   clone of 0145305, not = R40
 ====  ==========  ======  ============  =====  ========  =========  ========  ===  ==========================
 
 2. Records
@@ -109,4 +110,6 @@ to R40's top twice (record r41_ovfl_on_r40.rst): the first run hung
 two flags on clock leaves behind clock gates, which sign-off's
 equivalence check refused, and the second, with the script mended, was
 signed off. Its figures are the ECO stage's own, on the flow's
-constraints, as R31's are.
+constraints, as R31's are. Its swl_part row is a clean clone's ``make
+part`` of commit 0145305 beside it, with the repair stage's own figures:
+it did not equal R40's partition and was not signed off.

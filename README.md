@@ -146,8 +146,9 @@ the partition on eight threads and the top on six, on the recovery flow
 below. Sign-off (`signoff run --record`, at commit 0d05489's tree with
 the configurations of b20cfb9) gave SIGNOFF PASS on both levels (record
 R40). The partition equals trial P5 of record R38. Run R41 applied
-revision 2 to R40's top with `make eco-source eco-synth top-ovfl` and
-signed the ECO top off with `--record` (record R41). Its first run hung
+revision 2 to R40's top with `make eco-source eco-synth top-ovfl`, with
+the ECO script of commit e470c24, and signed the ECO top off with
+`--record` and ran `make eco-checks` on the same tree (record R41). Its first run hung
 two of the four flags on clock leaves behind the event counters' clock
 gates, which sign-off's equivalence check refused; the ECO script now
 takes only leaves that no clock gate drives, and the second run passed.
@@ -172,7 +173,10 @@ The figures are given in the following table.
 The own checks stamp-check, four-state reset, scan shift through every
 chain, latency (12 cycles), SLVT share, clock report and flat timing
 passed on R40 at commit 0d05489's tree, and `make ir-at-peak`, `make
-handoff` and `make picture` on the same build at commit 0145305. `make eco-checks` passed every step on R41 (four-state reset, scan shift, latency, 10 of 10 targeted mutants, clock report, flat timing, IR at 1.25 times peak, SLVT share and the hand-off of the ECO top).
+handoff` and `make picture` on the same build at commit 0145305.
+`make eco-checks` passed every step on R41 (four-state reset, scan
+shift, latency, 10 of 10 targeted mutants, clock report, flat timing,
+IR at 1.25 times peak, SLVT share and the hand-off of the ECO top).
 The top's hold of +2.2 ps and setup of +6.5 ps pass sign-off but fall
 short of the +5 and +10 ps that release 1.3 kept.
 
