@@ -174,11 +174,11 @@ after a delete is sampled, until that command has ended. table_busy is
 high while any hazard slot or refresh is active, or an insert is being
 decided. Both outputs leave the partition through its output registers.
 
-cfg_busy covers commands only, and every command ends in a bounded time
-under any traffic. With a request taken in every cycle, a DELETE ends
-within 2,414 core cycles of its CMD acknowledge, and within 2,414 more
-each time a walk moves the identity before the delete has read it, and
-an AGE ends within 3,566,000 cycles. A stream of first-sight identities
+cfg_busy covers commands only. A DELETE is bounded only for each search:
+with a request taken in every cycle, it ends within 2,414 core cycles of
+its CMD acknowledge, and within 2,414 more each time a walk moves the
+identity before the delete has read it, and nothing limits how often a
+walk does so. An AGE ends within 3,566,000 cycles. A stream of first-sight identities
 on the command's macros is the worst traffic. The top therefore ends a DELETE when the cfg_busy of
 its partition has been low for 16 cycles, and an AGE when the cfg_busy of
 every partition has. A CLEAR waits until every request taken has left the
@@ -469,8 +469,8 @@ r, the first tick is at edge r + 4097 (EPOCH at its reset value). A RATE
 or EPOCH write whose address and data are taken at the axi_clk edge e
 acts at core_clk edge e + 3, where the rebuild's first cycle begins or
 the count restarts, so the next tick after an EPOCH write is at edge
-e + 3 + EPOCH. A rebuild that completes in the cycle of a tick arms
-the swap for the following tick. A request whose map
+e + 3 + EPOCH. The rebuild of a RATE write taken at axi_clk edge e arms
+the first tick at edge e + 260 or later. A request whose map
 read falls before the swap uses the old map, and one after it the new
 map.
 

@@ -368,9 +368,10 @@ about 10 from the pulse to the free cycle, and up to 6 of the 16-cycle
 spacing), measured at 73 to 74. A delete's claim read then waits up to
 19 T and its write up to 10 T, so a DELETE ends within 94 + 29 T =
 2,414 cycles of its CMD acknowledge for each search, and a search is
-repeated only when a walk moves the identity before the delete reads
-it. An age sweep reads 1,536 words per partition, each within 29 T + 1
-cycles, which bounds an AGE by 3,566,000 cycles. Record R39
+repeated each time a walk moves the identity before the delete reads
+it, and nothing limits how often a walk does so. An age sweep reads
+1,536 words per partition, each within 29 T + 1 cycles, which bounds an
+AGE by 3,566,000 cycles. Record R39
 measured at most 1,457 cycles for a DELETE and 323,659 for an AGE under
 that traffic. With res_ready held low, no lookup reaches the macros,
 and the commands take their times at rest (about 30 and 3,100 cycles).

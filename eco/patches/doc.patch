@@ -146,7 +146,7 @@
  2.2 Table partition
  -------------------
  
-@@ -1109,7 +1128,8 @@
+@@ -1110,7 +1129,8 @@
         pending swap, the admit bit of every bucket after the swap
     * - axi
       - Register access, every error of the interface specification's
@@ -156,7 +156,7 @@
     * - backpressure
       - Random res_ready, order and no loss
     * - core_reset
-@@ -1961,3 +1981,228 @@
+@@ -1962,3 +1982,228 @@
     * - Sign-off, swl_top
       - SIGNOFF PASS on run R22 after its Vt repair (sign-off of commit
         6c16c41)
